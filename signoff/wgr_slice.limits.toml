@@ -1,0 +1,29 @@
+# Crawfish-WGR engine slice: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 36000                  # twice the planned 18,000
+
+[limits]
+ir_drop_pct = 0.5              # the slice's share of the 3% rail budget
+
+[timing]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram7_256x32 = 1.0

@@ -1,0 +1,2 @@
+include = "signoff/wgr_top.limits.toml"
+design = "design.json"
