@@ -1,0 +1,233 @@
+Design review
+=============
+
+The plan of Crawfish-WGR was reviewed before design work, and every finding
+was shown with a failing case.  Rows R1 to R13 are the findings on the plan and
+S1 to S6 those of the review of the changes that followed.  M1 and M2 were found
+by the protocol models (Protocol models, section 4).
+
+
+1. Findings
+-----------
+
+Each finding is listed with its failing case, its fix or the reason for none,
+and the test or run that covers it.  Testbench runs are named ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 32 20
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - R1
+     - serious
+     - With requests taken from the input FIFO head, one stream from one input
+       to one output is granted every other cycle (50%), or the credit loop
+       grows to 6 cycles (83%).
+     - Requests come from entry state registered at the write edge, a granted
+       entry leaves the request set at the grant edge, and each output takes
+       its oldest entry.
+     - ``+test=stream``; ``port_rate_pct`` in ``+test=workload``; ``make
+       model`` (``bank_pipeline``, ``bank_pipeline_buffer_four``)
+   * - R2
+     - serious
+     - Engine 1 holds ``eng1_out_ready`` low; output 1 runs out of credits,
+       every input buffer head becomes a flit for output 1, and all five ports
+       stop, then the other die.
+     - Flits for other outputs pass a blocked one while entries remain.  A
+       buffer full of flits for a stopped output still stops its input, as the
+       specification states, and pressure steering relieves it.  Lanes per
+       destination would need four times the buffer.
+     - ``+test=stall`` (other ports measured during the stall, no loss, order,
+       full rate after); ``make model`` progress checks
+   * - R3
+     - serious
+     - A record bypasses into the head buffer while the last SRAM read is in
+       flight and lands beside the returning record, so a record is lost or an
+       ordered node is reordered.
+     - Bypass only when the SRAM holds none and a head entry stays free; a
+       record that arrives while the last read returns is written behind it
+       (S3).
+     - ``+test=ordered`` with credit stalls around the bypass threshold;
+       ``+test=random``; ``make model`` (``bank_pipeline_same_edge``)
+   * - R4
+     - serious
+     - The D2D loop is 12 + 2L cycles, so a PHY of L = 3 gives 89% on port 4
+       with 16 entries, and a receive stage between the FIFO and port 4
+       stretches the crossbar loop.
+     - L = 2, receive FIFO depth 16 derived from it and kept as a parameter,
+       FIFO next to port 4, both adapter stages on the pin side.
+     - ``+test=workload`` with the peer at L = 2; ``+test=d2d``
+   * - R5
+     - serious
+     - One die resets alone: the other die's transmit credits stay at 0 for
+       good, or are reloaded while the peer still holds flits and overrun it.
+     - ``d2d_link_up`` and ``d2d_peer_up``; the count is 0 while either side is
+       down and loads at link-up; arrivals are discarded while down; lost
+       records are stated.  Completed by S1 and M1.
+     - ``+test=core_reset``, ``+test=peer_reset``, each followed by traffic at
+       full rate; ``make model`` (``credit_link``)
+   * - R6
+     - serious
+     - In ``shift``, case analysis holds each clock gate's test enable at 1,
+       which OpenSTA treats as passing no edge, so hold is never repaired on
+       chain links into gated registers and sign-off fails hold at FF.
+     - The flow's SDC leaves ``scan_en`` and ``scan_mode`` free; only the
+       sign-off modes use case analysis.
+     - ``signoff run`` in ``shift`` at FF on each level; flat timing in
+       ``shift``
+   * - R7
+     - serious
+     - An APB write to node 200 in the first cycles after core reset is
+       overwritten by the hardware clear, and reads during the clear return
+       uncleared data.
+     - Configuration accesses to the node map wait until the clear ends; a
+       status bit shows that it has ended.
+     - ``+test=core_reset`` (node 255 written and read back in the first cycle
+       after reset)
+   * - R8
+     - serious
+     - 256 counters of 11 bits with three updates per cycle synthesized to
+       about 21,700 cells, more than the planned slice, so the outline cannot
+       hold 54%.
+     - Only records queued for the crossbar are counted (two updates per
+       cycle), in 9 bits with ingress held at 511; the counter array is
+       synthesized first, and the size plan and outline follow the measured
+       area.
+     - First synthesis cell and area count per unit in ``runs/``; utilization
+       script on the placed slice
+   * - R9
+     - serious, not taken
+     - The ``cells`` limits at twice the estimates let the size target pass at
+       three times the plan.
+     - None: ``cells`` is a ceiling on the synthesized count, which synthesis
+       settings alone move by half.  The placed count per level is reported
+       against the estimates by the project's own count.
+     - Placed cell count per level in the README targets table
+   * - R10
+     - serious, not taken as a lock
+     - The slice limits lock no ``xb_*`` budget, so an SDC with less than
+       613 ps would pass.
+     - Partition budgets are revised once from flat timing, so they stay in the
+       slice's sign-off configuration, which holds ``xb_*`` at 613 ps or more
+       in both versions.
+     - Slice ``sdc`` check against the configuration; budget table of both
+       versions
+   * - R11
+     - minor
+     - The slice region widths sum to more than the outline, and M5 cannot
+       carry east-west signals over the SRAMs.
+     - Widths derived from the measured outline; east-west on M6, north-south
+       on M5, sparse M6 straps over the SRAMs.
+     - Floorplan check script; global-route congestion at the SRAM channels
+   * - R12
+     - minor
+     - A zero in-flight counter does not show that a node's records have left
+       the crossbar and the delivery FIFOs, so a remap can reorder.
+     - Router-idle status bit; the specification gives the remap procedure.
+     - ``+test=remap`` (ordered node remapped after router idle, order checked)
+   * - R13
+     - minor
+     - A handshake completes on the edge at which reset asserts, because ready
+       is a synchronously reset register.
+     - Superseded by S4, see section 2.
+     - ``+test=core_reset``, read as in section 2
+   * - S1
+     - serious
+     - One die resets while the other's receive FIFO holds records or credits
+       are on their way back; at link-up the restarted die loads 16 credits
+       and overruns the FIFO.
+     - link_up stays low during core reset and after any drop until the
+       receive FIFO is empty and no credit is in the return stages; credits
+       load on the rising edge of link active.
+     - ``+test=core_reset``, ``+test=peer_reset``; ``make model``
+       (``credit_link_plan``)
+   * - S2
+     - serious
+     - While the other die is down, D2D records fill a crossbar input buffer
+       behind output 4, which has no credit, and the local records of that
+       input stop.
+     - The scheduler masks bank 0 while ``prs_d2d_up`` is low, output 4 grants
+       without a credit and discards while ``p4_link_up`` is low, and
+       pressure 4 reads 1023, so non-ordered records for the other die stay
+       local.
+     - ``+test=link_down``, ``+test=pressure``; ``make model``
+       (``credit_link_blocked_output``)
+   * - S3
+     - serious
+     - After a stall the SRAM drains, the last read in flight forbids the
+       bypass, the next record is written into the SRAM, and the bank
+       alternates write and read at half rate while ingress keeps pushing.
+     - A record that arrives while the SRAM is empty and its last read returns
+       lands in the head buffer behind that read at the same edge.
+     - ``+test=stall`` (one flit per cycle from the fourth cycle after the
+       stall); ``make model`` (``bank_pipeline_plan``)
+   * - S4
+     - serious
+     - Ready, valid and credit outputs gated by the asynchronously asserted
+       reset change at any time in the cycle, inside the receiver's setup
+       window.
+     - Resets assert and release through a synchronizer; a partition's
+       ``rst_n`` clears only the handshake flops, and a one-flop copy resets the
+       rest one edge later; no output is gated by reset; every partition
+       releases on the same edge.
+     - ``+test=core_reset``, ``+test=apb_reset`` (reset in mid-traffic, access
+       in the first cycle after); timing of the reset paths in sign-off
+   * - S5
+     - serious
+     - The crossbar's output 4 credit counter cannot be loaded, so the top can
+       neither hold it at 0 while the link is down nor load the programmed
+       credits at link-up.
+     - Crossbar inputs ``p4_link_up`` and ``p4_credit_init``; the count is 0
+       while ``p4_link_up`` is low and loads on its rising edge.
+     - ``+test=d2d`` with ``D2D_CREDITS`` below 16; ``+test=peer_reset``
+   * - S6
+     - serious
+     - After a reset of the APB domain alone the core still holds ack for the
+       aborted access, and the next request completes on that ack with the old
+       data.
+     - The core abandons an access when the synchronized request falls, and
+       the ack synchronizer resets to 1, so no request is raised before ack has
+       been seen low.
+     - ``+test=apb_reset``
+   * - M1
+     - serious
+     - With link_up held low only until the receive side drains, a die that
+       leaves a short core reset raises link_up while it still sees the peer's
+       link_up from before the drop.  It loads credits, counts credits sent
+       before the drop (overrun), and the peer's answering drop brings it down
+       again, which can repeat.
+     - After every drop, link_up stays low for longer than the link-state
+       round trip (Protocol models, section 4).
+     - ``+test=core_reset``, ``+test=peer_reset`` with a three-cycle reset;
+       ``make model`` (``credit_link_drain_only``,
+       ``credit_link_drain_only_credits``)
+   * - M2
+     - serious
+     - With a two-entry head buffer and read and ``push_ready`` decisions from
+       registered state, a bank that wrote to its SRAM during a stall settles
+       at two flits in three cycles for as long as ingress keeps pushing.
+     - Head buffer of 3 entries.
+     - ``+test=stall``; ``make model`` (``bank_pipeline_head_two``)
+
+
+2. Reset handshake test
+-----------------------
+
+The fix of R13 gated the ready, valid and credit outputs with the
+asynchronously asserted reset.  S4 replaces it with synchronous resets, so the
+outputs change only after a clock edge, and a transfer can still complete
+while reset passes through the synchronizer.  The R13 run therefore asserts
+``rst_n`` with valid and ready high on every port and checks the following.
+
+- Every edge at which ready and valid are both high is a transfer on both
+  sides, up to the edge at which the outputs close.
+- The outputs close a fixed number of edges after ``rst_n`` falls, as the
+  specification gives, and no output changes between edges.
+- No transfer completes after the outputs close until reset ends and the
+  router opens again.
+- Each record accepted before the outputs close is delivered once or lost
+  inside the reset die, and no record is delivered twice.
