@@ -22,7 +22,7 @@ package wgr_pkg;
   // Queue and buffer depths
   localparam int BANKS          = 4;
   localparam int BANK_DEPTH     = 256;
-  localparam int HEAD_DEPTH     = 2;
+  localparam int HEAD_DEPTH     = 3;
   localparam int XBAR_DEPTH     = 5;
   localparam int DELIVERY_DEPTH = 6;
   localparam int LOCAL_DEPTH    = 4;
