@@ -1,0 +1,1378 @@
+// ============================================================================
+// wgr_tb.sv  --  self-checking top-level testbench of the router
+// ============================================================================
+
+module wgr_tb;
+  import wgr_tb_pkg::*;
+
+  localparam logic [4:0]  ALL_PORTS        = 5'b11111;
+  localparam logic [4:0]  ENGINE_PORTS     = 5'b01111;
+  localparam logic [31:0] UNLIMITED        = 32'hFFFF_FFFF;
+  localparam int          STREAM_LENGTH    = 100;
+  localparam int          CROSSBAR_CREDITS = 5;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real  period_ns;
+  real  high_ns;
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clk     = 1'b0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #3.3;
+    forever #5 pclk = ~pclk;
+  end
+
+  // ==========================================================================
+  // Design and its surroundings
+  // ==========================================================================
+
+  logic [3:0]        in_valid;
+  logic [3:0]        in_ready;
+  logic [3:0][127:0] in_flit;
+  logic [3:0]        out_valid;
+  logic [3:0]        out_ready;
+  logic [3:0][127:0] out_flit;
+
+  logic              d2d_tx_valid;
+  logic [1:0]        d2d_tx_dest;
+  logic [127:0]      d2d_tx_flit;
+  logic              d2d_tx_credit;
+  logic              d2d_rx_valid;
+  logic [1:0]        d2d_rx_dest;
+  logic [127:0]      d2d_rx_flit;
+  logic              d2d_rx_credit;
+  logic              d2d_link_up;
+  logic              d2d_peer_up;
+
+  logic              apb_psel;
+  logic              apb_penable;
+  logic              apb_pwrite;
+  logic [15:0]       apb_paddr;
+  logic [31:0]       apb_pwdata;
+  logic [31:0]       apb_prdata;
+  logic              apb_pready;
+  logic              apb_pslverr;
+
+  logic [8:0]        scan_out;
+
+  wgr_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .eng0_in_valid  (in_valid[0]),
+    .eng0_in_ready  (in_ready[0]),
+    .eng0_in_flit   (in_flit[0]),
+    .eng0_out_valid (out_valid[0]),
+    .eng0_out_ready (out_ready[0]),
+    .eng0_out_flit  (out_flit[0]),
+    .eng1_in_valid  (in_valid[1]),
+    .eng1_in_ready  (in_ready[1]),
+    .eng1_in_flit   (in_flit[1]),
+    .eng1_out_valid (out_valid[1]),
+    .eng1_out_ready (out_ready[1]),
+    .eng1_out_flit  (out_flit[1]),
+    .eng2_in_valid  (in_valid[2]),
+    .eng2_in_ready  (in_ready[2]),
+    .eng2_in_flit   (in_flit[2]),
+    .eng2_out_valid (out_valid[2]),
+    .eng2_out_ready (out_ready[2]),
+    .eng2_out_flit  (out_flit[2]),
+    .eng3_in_valid  (in_valid[3]),
+    .eng3_in_ready  (in_ready[3]),
+    .eng3_in_flit   (in_flit[3]),
+    .eng3_out_valid (out_valid[3]),
+    .eng3_out_ready (out_ready[3]),
+    .eng3_out_flit  (out_flit[3]),
+    .d2d_tx_valid   (d2d_tx_valid),
+    .d2d_tx_dest    (d2d_tx_dest),
+    .d2d_tx_flit    (d2d_tx_flit),
+    .d2d_tx_credit  (d2d_tx_credit),
+    .d2d_rx_valid   (d2d_rx_valid),
+    .d2d_rx_dest    (d2d_rx_dest),
+    .d2d_rx_flit    (d2d_rx_flit),
+    .d2d_rx_credit  (d2d_rx_credit),
+    .d2d_link_up    (d2d_link_up),
+    .d2d_peer_up    (d2d_peer_up),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        (9'd0),
+    .scan_out       (scan_out)
+  );
+
+  // Engine controls
+  logic [3:0]            source_run;
+  logic [3:0][6:0]       source_gap;
+  logic [3:0][6:0]       source_withdraw;
+  logic [3:0][3:0]       source_count;
+  logic [3:0][7:0][7:0]  source_nodes;
+  logic [3:0][31:0]      source_quota;
+  logic [3:0][31:0]      source_accepted;
+  logic [3:0][6:0]       sink_percent;
+  logic [3:0]            sink_hold;
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_engine
+    wgr_tb_source #(.PRODUCER(engine)) u_source (
+      .clk         (clk),
+      .run         (source_run[engine]),
+      .gap_percent (source_gap[engine]),
+      .withdraw_percent (source_withdraw[engine]),
+      .node_count  (source_count[engine]),
+      .nodes       (source_nodes[engine]),
+      .quota       (source_quota[engine]),
+      .valid       (in_valid[engine]),
+      .flit        (in_flit[engine]),
+      .ready       (in_ready[engine]),
+      .accepted    (source_accepted[engine])
+    );
+
+    wgr_tb_sink #(.ENGINE(engine)) u_sink (
+      .clk           (clk),
+      .ready_percent (sink_percent[engine]),
+      .hold          (sink_hold[engine]),
+      .ready         (out_ready[engine])
+    );
+  end
+
+  // Other die
+  logic         peer_reset;
+  logic         peer_send_run;
+  logic [6:0]   peer_send_gap;
+  logic [3:0]   peer_targets;
+  logic [31:0]  peer_quota;
+  logic [31:0]  peer_sent;
+  logic [6:0]   peer_sink_percent;
+  logic         peer_sink_hold;
+  logic         peer_accept_valid;
+  logic [1:0]   peer_accept_dest;
+  logic [127:0] peer_accept_flit;
+  logic [4:0]   peer_occupancy;
+  int           peer_errors;
+
+  wgr_tb_peer u_peer (
+    .clk                (clk),
+    .reset              (peer_reset),
+    .tx_valid           (d2d_tx_valid),
+    .tx_dest            (d2d_tx_dest),
+    .tx_flit            (d2d_tx_flit),
+    .tx_credit          (d2d_tx_credit),
+    .rx_valid           (d2d_rx_valid),
+    .rx_dest            (d2d_rx_dest),
+    .rx_flit            (d2d_rx_flit),
+    .rx_credit          (d2d_rx_credit),
+    .link_up            (d2d_link_up),
+    .peer_up            (d2d_peer_up),
+    .send_run           (peer_send_run),
+    .send_gap_percent   (peer_send_gap),
+    .send_targets       (peer_targets),
+    .send_quota         (peer_quota),
+    .send_credits       (5'd16),
+    .sent               (peer_sent),
+    .sink_ready_percent (peer_sink_percent),
+    .sink_hold          (peer_sink_hold),
+    .accept_valid       (peer_accept_valid),
+    .accept_dest        (peer_accept_dest),
+    .accept_flit        (peer_accept_flit),
+    .occupancy          (peer_occupancy),
+    .errors             (peer_errors)
+  );
+
+  // APB master and scoreboard
+  wgr_tb_apb u_apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  logic ingress_allowed;
+
+  wgr_tb_scoreboard u_score (
+    .clk               (clk),
+    .armed             (checks_armed),
+    .rst_n             (rst_n),
+    .ingress_allowed   (ingress_allowed),
+    .in_valid          (in_valid),
+    .in_ready          (in_ready),
+    .in_flit           (in_flit),
+    .out_valid         (out_valid),
+    .out_ready         (out_ready),
+    .out_flit          (out_flit),
+    .tx_valid          (d2d_tx_valid),
+    .tx_dest           (d2d_tx_dest),
+    .tx_flit           (d2d_tx_flit),
+    .rx_valid          (d2d_rx_valid),
+    .rx_dest           (d2d_rx_dest),
+    .rx_flit           (d2d_rx_flit),
+    .rx_credit         (d2d_rx_credit),
+    .link_up           (d2d_link_up),
+    .peer_up           (d2d_peer_up),
+    .peer_accept_valid (peer_accept_valid),
+    .peer_accept_dest  (peer_accept_dest),
+    .peer_accept_flit  (peer_accept_flit)
+  );
+
+  // Vectors from the model
+  logic [31:0] node_map      [256];
+  logic [63:0] steer_vectors [512];
+
+  // Bench state
+  string       test;
+  int          seed;
+  int          errors;
+  int          printed;
+  int          reported [string];
+  longint      cycle;
+  logic        checks_armed;
+  logic [31:0] random_state;
+  int          reset_edges;
+  int          tx_outstanding;
+  int          tx_outstanding_most;
+  int          tx_credit_limit;
+  longint      release_cycle;
+
+  initial begin
+    for (int line = 0; line < 512; line++) steer_vectors[line] = '0;
+    $readmemh("tb/vectors/node_map.hex", node_map);
+    $readmemh("tb/vectors/steer.hex", steer_vectors);
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state        = seed_for(seed, 64);
+    errors              = 0;
+    printed             = 0;
+    cycle               = 0;
+    checks_armed        = 1'b0;
+    reset_edges         = 0;
+    tx_outstanding      = 0;
+    tx_outstanding_most = 0;
+    tx_credit_limit     = 16;
+    release_cycle       = 0;
+    rst_n               = 1'b0;
+    presetn             = 1'b0;
+    ingress_allowed     = 1'b0;
+    source_run          = '0;
+    source_gap          = '0;
+    source_withdraw     = '0;
+    source_count        = '0;
+    source_nodes        = '0;
+    source_quota        = '0;
+    sink_percent        = {4{7'd100}};
+    sink_hold           = '0;
+    peer_reset          = 1'b1;
+    peer_send_run       = 1'b0;
+    peer_send_gap       = '0;
+    peer_targets        = 4'b0001;
+    peer_quota          = UNLIMITED;
+    peer_sink_percent   = 7'd100;
+    peer_sink_hold      = 1'b0;
+  end
+
+  // ==========================================================================
+  // Checks on every cycle
+  // ==========================================================================
+
+  function automatic void fail(string reason);
+    errors++;
+    printed++;
+    if (printed <= 20) $display("ERROR cycle %0d %s: %s", cycle, test, reason);
+  endfunction
+
+  // A check made on every cycle reports its first failure only
+  function automatic void fail_once(string check, string detail);
+    if (reported.exists(check)) begin
+      errors++;
+      return;
+    end
+    reported[check] = 1;
+    fail({check, " ", detail});
+  endfunction
+
+  function automatic int draw(int range);
+    random_state = shuffle(random_state);
+    return int'(random_state % 32'(range));
+  endfunction
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+
+    // Handshakes closed through a core reset
+    reset_edges <= rst_n ? 0 : reset_edges + 1;
+    if (checks_armed && !rst_n && reset_edges >= 3) begin
+      if (in_ready != 4'd0 || out_valid != 4'd0 || d2d_tx_valid || d2d_rx_credit || d2d_link_up) begin
+        fail_once("a handshake output is open during a core reset", $sformatf("(%0d cycles in)", reset_edges + 1));
+      end
+    end
+
+    // Link credits in use
+    if (!d2d_link_up || !d2d_peer_up) begin
+      tx_outstanding <= 0;
+    end else begin
+      tx_outstanding <= tx_outstanding + int'(d2d_tx_valid) - int'(d2d_tx_credit && tx_outstanding > 0);
+      if (tx_outstanding + int'(d2d_tx_valid) > tx_credit_limit) begin
+        fail_once("the router sent without a transmit credit", $sformatf("(%0d records on the link, %0d credits)", tx_outstanding + 1, tx_credit_limit));
+      end
+      if (tx_outstanding + int'(d2d_tx_valid) > tx_outstanding_most) tx_outstanding_most <= tx_outstanding + int'(d2d_tx_valid);
+    end
+  end
+
+  // An asynchronous reset must not reach a handshake output between clock edges
+  always @(in_ready or out_valid or d2d_tx_valid or d2d_rx_credit or d2d_link_up) begin
+    if (checks_armed && !clk) fail_once("a core handshake output changed away from a rising clk edge", "");
+  end
+
+  always @(apb_pready or apb_pslverr) begin
+    if (checks_armed && !pclk) fail_once("an APB response changed away from a rising pclk edge", "");
+  end
+
+  always @(posedge pclk) begin
+    if (checks_armed && presetn) begin
+      if (apb_pready && !(apb_psel && apb_penable)) begin
+        fail_once("apb_pready is high outside an access phase", $sformatf("(psel %0d, penable %0d)", apb_psel, apb_penable));
+      end
+      if (apb_prdata != 32'd0 && !(apb_pready && !apb_pslverr && !apb_pwrite)) begin
+        fail_once("apb_prdata is not 0 outside the last cycle of a read", $sformatf("(%08h with psel %0d, penable %0d, pwrite %0d, pready %0d)",
+                  apb_prdata, apb_psel, apb_penable, apb_pwrite, apb_pready));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Steps
+  // ==========================================================================
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Outside the node map clear an access has at most 16 wait states, and an error response none
+  task automatic apb(input logic write, input logic [15:0] address, input logic [31:0] data,
+                     output logic [31:0] read_data, output logic error, input int most_waits = 16,
+                     input logic immediate = 1'b0);
+    logic aborted;
+    logic timed_out;
+    int   waits;
+    u_apb.access(write, address, data, immediate, read_data, error, aborted, timed_out, waits);
+    if (timed_out) fail($sformatf("APB %s of %04h got no pready", write ? "write" : "read", address));
+    if (aborted) fail($sformatf("APB %s of %04h was cut by an APB reset", write ? "write" : "read", address));
+    if (error && waits > 0 && most_waits <= 16) begin
+      fail($sformatf("APB %s of %04h ended with pslverr after %0d wait states", write ? "write" : "read", address, waits));
+    end else if (waits > most_waits) begin
+      fail($sformatf("APB %s of %04h took %0d wait states", write ? "write" : "read", address, waits));
+    end
+    @(negedge clk);
+  endtask
+
+  task automatic write_register(logic [15:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    logic        error;
+    apb(1'b1, address, data, ignored, error);
+    if (error) fail($sformatf("APB write of %04h ended with pslverr", address));
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    logic error;
+    apb(1'b0, address, 32'd0, data, error);
+    if (error) fail($sformatf("APB read of %04h ended with pslverr", address));
+  endtask
+
+  task automatic expect_register(logic [15:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected) fail($sformatf("%s: register %04h reads %08h, expected %08h", what, address, data, expected));
+  endtask
+
+  task automatic expect_error(logic write, logic [15:0] address);
+    logic [31:0] ignored;
+    logic        error;
+    apb(write, address, 32'hFFFF_FFFF, ignored, error);
+    if (!error) fail($sformatf("APB %s of %04h ended without pslverr", write ? "write" : "read", address));
+  endtask
+
+  task automatic wait_status(int bit_index, logic level, int tries, string what);
+    logic [31:0] status;
+    for (int attempt = 0; attempt < tries; attempt++) begin
+      read_register(REG_STATUS, status);
+      if (status[bit_index] == level) return;
+    end
+    fail($sformatf("STATUS bit %0d never read %0d: %s", bit_index, level, what));
+  endtask
+
+  // Ingress may take records until the reset has passed its synchronizer
+  task automatic reset_core(int length);
+    @(negedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    cycles(3);
+    ingress_allowed = 1'b0;
+    cycles(length - 3);
+    #0.2;
+    rst_n         = 1'b1;
+    release_cycle = cycle;
+  endtask
+
+  task automatic start_router(logic peer_held);
+    rst_n           = 1'b0;
+    presetn         = 1'b0;
+    ingress_allowed = 1'b0;
+    peer_reset      = 1'b1;
+    repeat (6) @(posedge pclk);
+    @(negedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    @(negedge pclk);
+    #1;
+    presetn = 1'b1;
+    cycles(2);
+    checks_armed = 1'b1;
+    peer_reset   = peer_held;
+    wait_status(STATUS_CLEAR_DONE, 1'b1, 40, "the node map clear after reset");
+  endtask
+
+  task automatic program_node(int node);
+    write_register(node_address(node), node_map[node]);
+  endtask
+
+  task automatic program_roles();
+    for (int node = 0; node < 16; node++) program_node(node);
+  endtask
+
+  task automatic enable_routing();
+    ingress_allowed = 1'b1;
+    write_register(REG_CTRL, 32'd1);
+  endtask
+
+  task automatic wait_link();
+    for (int waited = 0; waited < 600; waited++) begin
+      if (u_score.link_settled) return;
+      cycles(1);
+    end
+    fail("the link did not come up");
+  endtask
+
+  task automatic start_router_with_roles();
+    start_router(1'b0);
+    program_roles();
+    enable_routing();
+    wait_link();
+  endtask
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+
+  task automatic stream(int engine, int node, int gap);
+    source_nodes[engine] = {8{8'(node)}};
+    source_count[engine] = 4'd1;
+    source_gap[engine]   = 7'(gap);
+    source_quota[engine] = UNLIMITED;
+    source_run[engine]   = 1'b1;
+  endtask
+
+  task automatic peer_stream(logic [3:0] targets, int gap);
+    peer_targets  = targets;
+    peer_send_gap = 7'(gap);
+    peer_quota    = UNLIMITED;
+    peer_send_run = 1'b1;
+  endtask
+
+  task automatic stop_traffic();
+    source_run    = '0;
+    peer_send_run = 1'b0;
+  endtask
+
+  // The engine sends exactly count records of node, then goes on with what it sent before
+  task automatic insert_records(int engine, int node, int count);
+    logic [7:0][7:0] nodes;
+    logic [3:0]      choices;
+    logic            running;
+    nodes   = source_nodes[engine];
+    choices = source_count[engine];
+    running = source_run[engine];
+    source_run[engine] = 1'b0;
+    for (int waited = 0; in_valid[engine] && waited < 2000; waited++) cycles(1);
+    source_nodes[engine] = {8{8'(node)}};
+    source_count[engine] = 4'd1;
+    source_quota[engine] = source_accepted[engine] + 32'(count);
+    source_run[engine]   = 1'b1;
+    for (int waited = 0; source_accepted[engine] < source_quota[engine] && waited < 4000; waited++) cycles(1);
+    if (source_accepted[engine] < source_quota[engine]) fail($sformatf("engine %0d could not send %0d records of node %0d", engine, count, node));
+    source_run[engine]   = 1'b0;
+    for (int waited = 0; in_valid[engine] && waited < 100; waited++) cycles(1);
+    source_nodes[engine] = nodes;
+    source_count[engine] = choices;
+    source_quota[engine] = UNLIMITED;
+    source_run[engine]   = running;
+  endtask
+
+  task automatic wait_delivered(int limit, string what, logic offers_end = 1'b1);
+    for (int waited = 0; waited < limit; waited++) begin
+      if (u_score.mandatory_open == 0 && (in_valid == 4'd0 || !offers_end)) return;
+      cycles(1);
+    end
+    fail($sformatf("%0d records still travelling %0d cycles after %s", u_score.mandatory_open, limit, what));
+  endtask
+
+  task automatic finish_traffic(string what);
+    stop_traffic();
+    sink_hold         = '0;
+    sink_percent      = {4{7'd100}};
+    peer_sink_hold    = 1'b0;
+    peer_sink_percent = 7'd100;
+    wait_delivered(4000, what);
+  endtask
+
+  // ==========================================================================
+  // Port rates
+  // ==========================================================================
+
+  longint window_in   [5];
+  longint window_out  [5];
+  longint window_from;
+  int     rate_in     [5];
+  int     rate_out    [5];
+
+  task automatic measure(int length);
+    for (int port = 0; port < 5; port++) begin
+      window_in[port]  = u_score.in_count[port];
+      window_out[port] = u_score.out_count[port];
+    end
+    window_from = cycle;
+    cycles(length);
+    for (int port = 0; port < 5; port++) begin
+      rate_in[port]  = int'((u_score.in_count[port] - window_in[port]) * 100 / (cycle - window_from));
+      rate_out[port] = int'((u_score.out_count[port] - window_out[port]) * 100 / (cycle - window_from));
+    end
+    $display("rates over %0d cycles, inputs 0-4 %0d %0d %0d %0d %0d %%, outputs 0-4 %0d %0d %0d %0d %0d %%", cycle - window_from,
+             rate_in[0], rate_in[1], rate_in[2], rate_in[3], rate_in[4], rate_out[0], rate_out[1], rate_out[2], rate_out[3], rate_out[4]);
+  endtask
+
+  function automatic void expect_rates(logic [4:0] inputs, logic [4:0] outputs, string what);
+    for (int port = 0; port < 5; port++) begin
+      if (inputs[port] && rate_in[port] < 100) fail($sformatf("%s: input %0d ran at %0d%%", what, port, rate_in[port]));
+      if (outputs[port] && rate_out[port] < 100) fail($sformatf("%s: output %0d ran at %0d%%", what, port, rate_out[port]));
+    end
+  endfunction
+
+  function automatic int lowest_rate();
+    int lowest;
+    lowest = 100;
+    for (int port = 0; port < 5; port++) begin
+      if (rate_in[port] < lowest) lowest = rate_in[port];
+      if (rate_out[port] < lowest) lowest = rate_out[port];
+    end
+    return lowest;
+  endfunction
+
+  // Permutation in which each crossbar port carries one flit a cycle
+  task automatic start_permutation();
+    stream(0, 1, 0);
+    stream(1, 2, 0);
+    stream(2, 3, 0);
+    stream(3, 5, 0);
+    peer_stream(4'b0001, 0);
+  endtask
+
+  // ==========================================================================
+  // Test: sustained workload and credit loop
+  // ==========================================================================
+
+  // With D credits, record i+D cannot enter the crossbar before the credit of record i has come back, so
+  // t[i+D] - t[i] is at least the credit loop whenever the loop is longer than D. Every stage between the
+  // slice's credit counter and the output port has a fixed latency, so the spacing at the port is the
+  // spacing at the counter. When the loop is D or shorter the stream runs one a cycle and the measure is D.
+  task automatic measure_stream(int producer, int node, int target, output int longest);
+    int span;
+    longest = 0;
+    u_score.capture(producer, target);
+    if (producer == LINK_PRODUCER) begin
+      peer_targets  = 4'(1 << target);
+      peer_send_gap = '0;
+      peer_quota    = peer_sent + STREAM_LENGTH;
+      peer_send_run = 1'b1;
+    end else begin
+      stream(producer, node, 0);
+      source_quota[producer] = source_accepted[producer] + STREAM_LENGTH;
+    end
+    for (int waited = 0; u_score.capture_count < STREAM_LENGTH && waited < 2000; waited++) cycles(1);
+    stop_traffic();
+    if (u_score.capture_count < STREAM_LENGTH) begin
+      fail($sformatf("the stream from input %0d to output %0d delivered %0d of %0d records", producer, target,
+                     u_score.capture_count, STREAM_LENGTH));
+      longest = 1000;
+      return;
+    end
+    for (int index = 0; index + CROSSBAR_CREDITS < STREAM_LENGTH; index++) begin
+      if (u_score.capture_cycle[index + CROSSBAR_CREDITS] - u_score.capture_cycle[index] > longint'(longest)) begin
+        longest = int'(u_score.capture_cycle[index + CROSSBAR_CREDITS] - u_score.capture_cycle[index]);
+      end
+    end
+    span = int'(u_score.capture_cycle[STREAM_LENGTH - 1] - u_score.capture_cycle[0]) + 1;
+    $display("stream from input %0d to target %0d: %0d records in %0d cycles, longest t[i+%0d] - t[i] = %0d",
+             producer, target, STREAM_LENGTH, span, CROSSBAR_CREDITS, longest);
+    u_score.capture(-1, -1);
+    wait_delivered(1000, "a single stream");
+  endtask
+
+  task automatic test_workload();
+    int longest;
+    int loop;
+    start_router_with_roles();
+
+    // Single back-to-back streams from every input
+    loop = 0;
+    for (int producer = 0; producer < 5; producer++) begin
+      int target;
+      target = (producer == LINK_PRODUCER) ? 2 : (producer + 1) % 4;
+      measure_stream(producer, target, target, longest);
+      if (longest > loop) loop = longest;
+    end
+    measure_stream(0, 6, 6, longest);
+    $display("FIGURE credit_loop_cycles %0d", loop);
+
+    // Sustained permutation
+    start_permutation();
+    cycles(400);
+    measure(2000);
+    $display("FIGURE port_rate_pct %0d", lowest_rate());
+    finish_traffic("the sustained workload");
+  endtask
+
+  // ==========================================================================
+  // Test: steering under pressure, from the model's phases
+  // ==========================================================================
+
+  task automatic send_one(int engine, int node);
+    source_nodes[engine] = {8{8'(node)}};
+    source_count[engine] = 4'd1;
+    source_gap[engine]   = '0;
+    source_quota[engine] = source_accepted[engine] + 1;
+    source_run[engine]   = 1'b1;
+    for (int waited = 0; source_accepted[engine] < source_quota[engine] && waited < 200; waited++) cycles(1);
+    if (source_accepted[engine] < source_quota[engine]) fail($sformatf("engine %0d could not send a record of node %0d", engine, node));
+    source_run[engine] = 1'b0;
+  endtask
+
+  // Twenty records fill the path past the stopped engine's banks; the rest raise its pressure one by one
+  task automatic fill_to_pressure(int producer, int blocked, int target);
+    logic [31:0] pressure;
+    insert_records(producer, blocked, 20);
+    cycles(150);
+    read_register(pressure_address(blocked), pressure);
+    if (pressure == 0 || pressure > 32'(target)) begin
+      fail($sformatf("20 records for a stopped engine %0d left pressure %0d", blocked, pressure));
+      return;
+    end
+    insert_records(producer, blocked, target - int'(pressure));
+    cycles(100);
+    expect_register(pressure_address(blocked), 32'(target), "pressure after filling");
+    expect_register(inflight_address(producer, blocked), 32'(target), "in-flight count after filling");
+  endtask
+
+  task automatic test_steer();
+    logic [255:0] used;
+    int           line;
+
+    used = '0;
+    for (int index = 0; index < 512; index++) begin
+      if (steer_vectors[index][63:60] == 4'd2) used[steer_vectors[index][15:8]] = 1'b1;
+    end
+    start_router(1'b0);
+    program_roles();
+    for (int node = 16; node < 256; node++) begin
+      if (used[node]) program_node(node);
+    end
+    enable_routing();
+    wait_link();
+
+    line = 0;
+    while (steer_vectors[line][63:60] == 4'd1) begin
+      logic [63:0] phase;
+      int          producer;
+      int          blocked;
+      logic        link;
+      phase    = steer_vectors[line];
+      producer = int'(phase[59:58]);
+      blocked  = int'(phase[57:56]);
+      link     = phase[55];
+      $display("steering phase: engine %0d sends, engine %0d stopped, pressure %0d, thresholds %0d %0d %0d %0d, link %0d",
+               producer, blocked, phase[49:40], phase[9:0], phase[19:10], phase[29:20], phase[39:30], link);
+      if (!link) begin
+        peer_reset = 1'b1;
+        cycles(60);
+      end
+      sink_hold[blocked] = 1'b1;
+      fill_to_pressure(producer, blocked, int'(phase[49:40]));
+      for (int class_index = 0; class_index < 4; class_index++) begin
+        write_register(threshold_address(class_index), 32'(phase[10*class_index +: 10]));
+      end
+      line++;
+
+      // One record at a time, each after the pressure has settled
+      while (steer_vectors[line][63:60] == 4'd2) begin
+        u_score.expect_next(producer, int'(steer_vectors[line][2:0]));
+        send_one(producer, int'(steer_vectors[line][15:8]));
+        cycles(40);
+        line++;
+      end
+      for (int destination = 0; destination < 5; destination++) begin
+        expect_register(pressure_address(destination), 32'(steer_vectors[line][10*destination +: 10]), "pressure after the phase");
+      end
+      line++;
+      while (steer_vectors[line][63:60] == 4'd4) begin
+        expect_register(inflight_address(producer, int'(steer_vectors[line][15:8])), 32'(steer_vectors[line][24:16]),
+                        $sformatf("in-flight count of node %0d", steer_vectors[line][15:8]));
+        line++;
+      end
+
+      // Release and drain
+      sink_hold[blocked] = 1'b0;
+      for (int class_index = 0; class_index < 4; class_index++) write_register(threshold_address(class_index), THRESHOLD_RESET);
+      if (!link) begin
+        peer_reset = 1'b0;
+        wait_link();
+      end
+      wait_delivered(3000, "a steering phase");
+      wait_status(STATUS_ROUTER_IDLE, 1'b1, 20, "after a steering phase");
+      for (int destination = 0; destination < 5; destination++) begin
+        expect_register(pressure_address(destination), 32'd0, "pressure of an idle router");
+      end
+    end
+    if (steer_vectors[line] != 64'd0) fail($sformatf("steering vector line %0d is not understood", line));
+  endtask
+
+  // ==========================================================================
+  // Test: ordered nodes, bank bypass and remap after idle
+  // ==========================================================================
+
+  task automatic test_ordered();
+    logic [31:0] status;
+    start_router_with_roles();
+
+    // Two ordered streams and the link into engine 2, with short stalls around the bank bypass
+    stream(0, 2, 0);
+    stream(1, 2, 25);
+    stream(3, 10, 40);
+    peer_stream(4'b0100, 50);
+    for (int burst = 0; burst < 80; burst++) begin
+      sink_hold[2] = 1'b1;
+      cycles(1 + draw(6));
+      sink_hold[2] = 1'b0;
+      cycles(1 + draw(12));
+    end
+    sink_percent[2] = 7'd60;
+    cycles(400);
+    finish_traffic("ordered streams with stalls");
+
+    // A stall that fills the bank's SRAM, then full rate once it has drained
+    stream(0, 2, 0);
+    cycles(200);
+    sink_hold[2] = 1'b1;
+    cycles(150);
+    sink_hold[2] = 1'b0;
+    cycles(400);
+    measure(300);
+    expect_rates(5'b00001, 5'b00100, "one stream after a 150-cycle stall");
+    finish_traffic("the stream after a stall");
+
+    // Remap of an ordered node once the router is idle
+    stream(0, 1, 0);
+    stream(2, 1, 30);
+    sink_percent[1] = 7'd70;
+    cycles(300);
+    sink_hold[1] = 1'b1;
+    cycles(50);
+    read_register(REG_STATUS, status);
+    if (status[STATUS_ROUTER_IDLE]) fail("STATUS shows the router idle while an engine holds records back");
+    stop_traffic();
+    cycles(20);
+    sink_hold[1]    = 1'b0;
+    sink_percent[1] = 7'd100;
+    wait_status(STATUS_ROUTER_IDLE, 1'b1, 30, "after the stream to engine 1 stopped");
+    if (u_score.mandatory_in_router != 0) fail($sformatf("STATUS shows the router idle with %0d records inside", u_score.mandatory_in_router));
+    read_register(REG_STATUS, status);
+    if (!status[STATUS_ROUTER_IDLE]) fail("the second STATUS read of the remap procedure shows the router busy");
+    u_score.remap_begin(1, 3);
+    write_register(node_address(1), node_map[3]);
+    u_score.remap_end(1);
+    for (int slice = 0; slice < 4; slice++) expect_register(node_slice_address(slice, 1), node_map[3], "remapped node 1");
+    stream(0, 1, 0);
+    stream(2, 1, 30);
+    cycles(300);
+    finish_traffic("the remapped stream");
+    wait_status(STATUS_ROUTER_IDLE, 1'b1, 30, "after the remapped stream");
+    u_score.remap_begin(1, 1);
+    write_register(node_address(1), node_map[1]);
+    u_score.remap_end(1);
+  endtask
+
+  // ==========================================================================
+  // Test: one engine stops taking records
+  // ==========================================================================
+
+  task automatic test_stall();
+    logic [31:0] count;
+    logic [31:0] accepted;
+    start_router_with_roles();
+    stream(0, 2, 0);
+    stream(2, 3, 0);
+    stream(3, 5, 0);
+    peer_stream(4'b0001, 0);
+    cycles(300);
+
+    // A few flits for the stopped engine leave their input open
+    sink_hold[1] = 1'b1;
+    insert_records(2, 1, 9);
+    cycles(200);
+    measure(400);
+    expect_rates(5'b00000, 5'b10101, "engine 1 stopped, inputs without flits for it");
+    if (rate_out[3] == 0) fail("input 2 stopped with free buffer entries behind its flits for the stopped engine");
+
+    // A buffer full of them stops that input alone
+    insert_records(2, 1, 12);
+    cycles(200);
+    measure(300);
+    expect_rates(5'b00000, 5'b10101, "engine 1 stopped, input 2 full of flits for it");
+    if (rate_out[3] != 0) fail($sformatf("input 2 still sent %0d%% while its buffer held only flits for the stopped engine", rate_out[3]));
+
+    // Pressure keeps unordered records for the stopped engine local
+    u_score.set_steer(9, STEER_LOCAL);
+    write_register(threshold_address(1), 32'd0);
+    insert_records(0, 9, 4);
+    cycles(100);
+
+    // Full rate once the engine takes records again
+    sink_hold[1] = 1'b0;
+    write_register(threshold_address(1), THRESHOLD_RESET);
+    u_score.set_steer(9, STEER_EITHER);
+    cycles(600);
+    measure(500);
+    expect_rates(5'b00000, 5'b11101, "after engine 1 took records again");
+    finish_traffic("the engine stall");
+
+    // Records of one node in two banks hold ingress once its in-flight counter reaches 511, with bank 2
+    // still short of full
+    u_score.set_steer(9, STEER_HOME);
+    sink_hold[1] = 1'b1;
+    sink_hold[2] = 1'b1;
+    insert_records(0, 9, 200);
+    cycles(100);
+    read_register(inflight_address(0, 9), count);
+    if (count == 0 || count > 256) fail($sformatf("200 records for a stopped engine left an in-flight count of %0d", count));
+    insert_records(0, 9, 256 - int'(count));
+    cycles(50);
+    expect_register(inflight_address(0, 9), 32'd256, "in-flight count with 256 records in bank 1");
+    u_score.remap_begin(9, 10);
+    write_register(node_address(9), node_map[10]);
+    u_score.remap_end(9);
+    source_nodes[0] = {8{8'd9}};
+    source_count[0] = 4'd1;
+    source_quota[0] = source_accepted[0] + 300;
+    source_run[0]   = 1'b1;
+    cycles(600);
+    expect_register(inflight_address(0, 9), 32'd511, "in-flight count at its maximum");
+    accepted = source_accepted[0];
+    cycles(100);
+    if (source_accepted[0] != accepted) fail("ingress took records while a node's in-flight counter was at 511");
+    expect_register(pressure_address(2), 32'd255, "pressure of bank 2, which has room, during the in-flight hold");
+    sink_hold = '0;
+    for (int waited = 0; source_accepted[0] < source_quota[0] && waited < 2000; waited++) cycles(1);
+    finish_traffic("the in-flight counter hold");
+    wait_status(STATUS_ROUTER_IDLE, 1'b1, 30, "after the in-flight counter hold");
+    expect_register(inflight_address(0, 9), 32'd0, "in-flight count after draining");
+    u_score.remap_begin(9, 9);
+    write_register(node_address(9), node_map[9]);
+    u_score.remap_end(9);
+  endtask
+
+  // ==========================================================================
+  // Test: the die-to-die link
+  // ==========================================================================
+
+  // The transmit credits in force change only while the link is down
+  task automatic cycle_peer(int length, int credits);
+    peer_reset = 1'b1;
+    for (int waited = 0; d2d_link_up && d2d_peer_up && waited < 100; waited++) cycles(1);
+    tx_credit_limit = credits;
+    cycles(length);
+    peer_reset = 1'b0;
+    wait_link();
+  endtask
+
+  task automatic test_link();
+    logic [31:0] status;
+
+    // The other die held in reset while local traffic runs
+    start_router(1'b1);
+    program_roles();
+    enable_routing();
+    stream(0, 1, 0);
+    stream(1, 2, 0);
+    stream(2, 3, 0);
+    stream(3, 0, 0);
+    cycles(300);
+    measure(500);
+    expect_rates(ENGINE_PORTS, ENGINE_PORTS, "local traffic with the other die in reset");
+    expect_register(pressure_address(4), PRESSURE_MAX, "link pressure with the other die in reset");
+    read_register(REG_STATUS, status);
+    if (status[STATUS_PEER_UP] || !status[STATUS_LINK_UP] || !status[STATUS_CLEAR_DONE]) fail($sformatf("STATUS reads %08h with the other die in reset", status));
+
+    // Unordered records for it stay local, ordered ones wait in bank 0
+    u_score.set_steer(12, STEER_LOCAL);
+    write_register(threshold_address(0), 32'd10);
+    insert_records(0, 12, 20);
+    insert_records(1, 5, 40);
+    cycles(100);
+    u_score.set_steer(12, STEER_EITHER);
+    cycle_peer(1, 16);
+    write_register(threshold_address(0), THRESHOLD_RESET);
+
+    // Every port at full rate through the link
+    stream(3, 5, 0);
+    peer_stream(4'b0001, 0);
+    cycles(600);
+    measure(600);
+    expect_rates(ALL_PORTS, ALL_PORTS, "the permutation through the link");
+
+    // The other die resets in mid-traffic
+    peer_reset = 1'b1;
+    cycles(30);
+    measure(100);
+    expect_rates(5'b00000, 5'b01110, "local traffic while the other die resets");
+    cycles(20);
+    peer_reset = 1'b0;
+    wait_link();
+    cycles(500);
+    measure(600);
+    expect_rates(ALL_PORTS, ALL_PORTS, "after the other die's reset");
+
+    // Credit starvation, sending side
+    peer_sink_hold = 1'b1;
+    cycles(50);
+    measure(300);
+    expect_rates(5'b10000, 5'b01111, "the other die takes no records");
+    if (peer_occupancy != 5'd16) fail($sformatf("the other die's receive FIFO holds %0d records after the router used its credits", peer_occupancy));
+    peer_sink_hold = 1'b0;
+    cycles(600);
+    measure(400);
+    expect_rates(ALL_PORTS, ALL_PORTS, "after the other die took records again");
+
+    // Credit starvation, receiving side
+    sink_hold[0] = 1'b1;
+    cycles(300);
+    sink_hold[0] = 1'b0;
+    cycles(300);
+
+    // Programmed transmit credits
+    write_register(REG_D2D_CREDITS, 32'd6);
+    expect_register(REG_D2D_CREDITS, 32'd6, "D2D_CREDITS");
+    cycle_peer(40, 6);
+    tx_outstanding_most = 0;
+    cycles(400);
+    if (tx_outstanding_most != 6) fail($sformatf("with 6 transmit credits the link held at most %0d records", tx_outstanding_most));
+    write_register(REG_D2D_CREDITS, CREDITS_RESET);
+    cycle_peer(40, 16);
+    cycles(300);
+    finish_traffic("the link test");
+  endtask
+
+  // ==========================================================================
+  // Test: core reset alone in mid-traffic
+  // ==========================================================================
+
+  localparam logic [31:0] NODE_255_ENTRY = 32'hC0DE_5A22;
+
+  // Ingress opens at the end of the clear, before software rewrites the map, so every node starts as
+  // the cleared entry: home engine 0, unordered, class 0, as node 8 of the vectors.
+  function automatic void expect_cleared_map();
+    for (int node = 0; node < 16; node++) begin
+      u_score.remap_begin(node, 8);
+      u_score.remap_end(node);
+    end
+  endfunction
+
+  task automatic reprogram_after_clear();
+    wait_status(STATUS_CLEAR_DONE, 1'b1, 40, "the clear after a core reset");
+    for (int node = 0; node < 16; node++) begin
+      u_score.remap_begin(node, node);
+      program_node(node);
+      u_score.remap_end(node);
+    end
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    logic        error;
+    int          tries;
+
+    start_router(1'b0);
+    program_roles();
+    program_node(254);
+    enable_routing();
+    wait_link();
+    start_permutation();
+    cycles(400);
+
+    // Reset asserted while records pass with valid and ready high
+    for (int waited = 0; waited < 100 && !(in_valid == 4'hF && in_ready == 4'hF && out_valid == 4'hF && out_ready == 4'hF); waited++) begin
+      cycles(1);
+    end
+    if (!(in_valid == 4'hF && in_ready == 4'hF && out_valid == 4'hF && out_ready == 4'hF)) fail("no cycle with every handshake open");
+    fork
+      reset_core(100);
+      begin
+        cycles(40);
+        apb(1'b0, threshold_address(0), 32'd0, data, error, 0);
+        if (!error) fail("a register read during a core reset ended without pslverr");
+      end
+    join
+
+    // Node 255 written and read back from the first cycle after the reset
+    tries = 0;
+    do begin
+      apb(1'b1, node_address(255), NODE_255_ENTRY, data, error, 1000, tries == 0);
+      tries++;
+    end while (error && tries < 30);
+    if (error) fail("the write of node 255 after a core reset never completed");
+    for (int slice = 0; slice < 4; slice++) expect_register(node_slice_address(slice, 255), NODE_255_ENTRY, "node 255 written after reset");
+    for (int slice = 0; slice < 4; slice++) expect_register(node_slice_address(slice, 254), 32'd0, "node 254 after the clear");
+    read_register(REG_STATUS, data);
+    if (!data[STATUS_CLEAR_DONE]) fail("STATUS shows the clear running after a node map write completed");
+    expect_register(REG_CTRL, 32'd0, "CTRL after a core reset");
+    expect_register(threshold_address(3), THRESHOLD_RESET, "THRESHOLD3 after a core reset");
+    expect_register(REG_D2D_CREDITS, CREDITS_RESET, "D2D_CREDITS after a core reset");
+    expect_register(inflight_address(3, 0), 32'd0, "in-flight count after a core reset");
+
+    // Full rate again
+    program_roles();
+    enable_routing();
+    wait_link();
+    cycles(500);
+    measure(600);
+    expect_rates(ALL_PORTS, ALL_PORTS, "after a core reset");
+
+    // Shortest reset during irregular traffic, with routing enabled while the clear runs
+    for (int engine = 0; engine < 4; engine++) begin
+      source_gap[engine]   = 7'd20;
+      sink_percent[engine] = 7'd80;
+    end
+    peer_sink_percent = 7'd80;
+    cycles(300);
+    fork
+      begin
+        apb(1'b0, threshold_address(0), 32'd0, data, error, 200);
+        if (!error && data != THRESHOLD_RESET) fail($sformatf("a read overlapping a core reset returned %08h", data));
+      end
+      begin
+        cycles(5);
+        reset_core(3);
+        expect_cleared_map();
+      end
+    join
+    tries = 0;
+    ingress_allowed = 1'b1;
+    do begin
+      apb(1'b1, REG_CTRL, 32'd1, data, error, 100, tries == 0);
+      tries++;
+    end while (error && tries < 30);
+    if (error) fail("the write of ROUTE_EN after a core reset never completed");
+    expect_register(inflight_address(2, 7), 32'd0, "in-flight count during the clear");
+    read_register(REG_STATUS, data);
+    if (data[STATUS_CLEAR_DONE] && cycle < release_cycle + 256) fail("CLEAR_DONE is set before the clear can have written 256 entries");
+    reprogram_after_clear();
+    wait_link();
+    cycles(300);
+    finish_traffic("the core resets");
+  endtask
+
+  // ==========================================================================
+  // Test: APB register map and APB reset
+  // ==========================================================================
+
+  task automatic reset_apb_during(input logic write, input logic [15:0] address, input logic [31:0] data, input int delay,
+                                  output logic completed);
+    logic [31:0] ignored;
+    logic        error;
+    logic        aborted;
+    logic        timed_out;
+    int          waits;
+    fork
+      u_apb.access(write, address, data, 1'b0, ignored, error, aborted, timed_out, waits);
+      begin
+        @(negedge pclk);
+        repeat (1 + delay) @(posedge pclk);
+        #7;
+        presetn = 1'b0;
+        repeat (4) @(posedge pclk);
+        #7;
+        presetn = 1'b1;
+      end
+    join
+    completed = !aborted && !error;
+    if (timed_out) fail("an APB access timed out around an APB reset");
+  endtask
+
+  localparam logic [7:0][15:0] UNMAPPED = {16'h000C, 16'h0034, 16'h0FFC, 16'h1400, 16'h1FFC, 16'h4000, 16'h8000, 16'hFFFC};
+
+  task automatic test_apb();
+    logic [31:0] data;
+    logic        completed;
+    logic        error;
+    int          node;
+
+    // Reset values
+    start_router(1'b0);
+    expect_register(REG_CTRL, 32'd0, "CTRL after reset");
+    expect_register(REG_D2D_CREDITS, CREDITS_RESET, "D2D_CREDITS after reset");
+    for (int class_index = 0; class_index < 4; class_index++) expect_register(threshold_address(class_index), THRESHOLD_RESET, "THRESHOLD after reset");
+    wait_link();
+    for (int destination = 0; destination < 5; destination++) expect_register(pressure_address(destination), 32'd0, "pressure after reset");
+    expect_register(REG_STATUS, 32'h0000_000F, "STATUS of an idle router with the link up");
+    program_roles();
+    enable_routing();
+    expect_register(REG_CTRL, 32'd1, "CTRL with routing enabled");
+
+    // Traffic during every access below
+    for (int node_index = 8; node_index < 16; node_index++) u_score.set_steer(node_index, STEER_EITHER);
+    for (int engine = 0; engine < 4; engine++) begin
+      source_nodes[engine] = {8'd0, 8'd9, 8'd2, 8'd11, 8'd4, 8'd13, 8'd6, 8'd15} ^ {8{8'(engine)}};
+      source_count[engine] = 4'd8;
+      source_gap[engine]   = 7'd30;
+      source_quota[engine] = UNLIMITED;
+      source_run[engine]   = 1'b1;
+      sink_percent[engine] = 7'd85;
+    end
+    peer_stream(4'b1111, 40);
+
+    // Field widths
+    write_register(threshold_address(2), 32'hFFFF_FC15);
+    expect_register(threshold_address(2), 32'h0000_0015, "THRESHOLD2 keeps bits 9:0");
+    expect_register(threshold_address(2) | 16'h0003, 32'h0000_0015, "THRESHOLD2 with paddr[1:0] set");
+    write_register(threshold_address(2), THRESHOLD_RESET);
+    write_register(REG_D2D_CREDITS, 32'hFFFF_FFEF);
+    expect_register(REG_D2D_CREDITS, 32'h0000_000F, "D2D_CREDITS keeps bits 4:0");
+    write_register(REG_D2D_CREDITS, CREDITS_RESET);
+    write_register(REG_CTRL, 32'hFFFF_FFFF);
+    expect_register(REG_CTRL, 32'd1, "CTRL keeps bit 0");
+
+    // Read-only and unmapped addresses
+    expect_error(1'b1, REG_STATUS);
+    expect_error(1'b1, pressure_address(2));
+    expect_error(1'b1, inflight_address(1, 5));
+    for (int index = 0; index < 8; index++) begin
+      expect_error(1'b0, UNMAPPED[index]);
+      expect_error(1'b1, UNMAPPED[index]);
+    end
+    expect_register(REG_CTRL, 32'd1, "CTRL after refused writes");
+
+    // Node map windows on every address bit
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      node = (bit_index < 4) ? (16 | 1 << bit_index) : 1 << bit_index;
+      if (bit_index == 7) node = 255;
+      write_register(node_address(node), 32'h5A00_0000 | 32'(node));
+      write_register(node_slice_address(bit_index % 4, node), 32'hA500_0000 | 32'(node));
+      for (int slice = 0; slice < 4; slice++) begin
+        expect_register(node_slice_address(slice, node), (slice == bit_index % 4 ? 32'hA500_0000 : 32'h5A00_0000) | 32'(node),
+                        "per-slice node map window");
+      end
+      expect_register(node_address(node), (bit_index % 4 == 0 ? 32'hA500_0000 : 32'h5A00_0000) | 32'(node), "node map read of slice 0");
+      for (int slice = 0; slice < 4; slice++) expect_register(inflight_address(slice, node), 32'd0, "in-flight count of an unused node");
+    end
+    for (int destination = 0; destination < 5; destination++) begin
+      read_register(pressure_address(destination), data);
+      if (data > PRESSURE_MAX) fail($sformatf("PRESSURE%0d reads %08h", destination, data));
+    end
+
+    // APB reset during a node map write, then an access in the first cycle after it
+    for (int delay = 0; delay < 7; delay++) begin
+      node = 200 + delay;
+      write_register(node_slice_address(1, node), 32'h1111_0000 | 32'(node));
+      reset_apb_during(1'b1, node_slice_address(1, node), 32'h2222_0000 | 32'(node), delay, completed);
+      apb(1'b0, node_slice_address(1, node), 32'd0, data, error, 40, 1'b1);
+      if (error) fail($sformatf("the first read after an APB reset (delay %0d) ended with pslverr", delay));
+      if (data != (32'h1111_0000 | 32'(node)) && data != (32'h2222_0000 | 32'(node))) begin
+        fail($sformatf("node %0d reads %08h after its write was cut by an APB reset", node, data));
+      end
+      if (completed && data != (32'h2222_0000 | 32'(node))) fail($sformatf("node %0d lost a write that completed", node));
+      write_register(node_slice_address(1, node), 32'h3333_0000 | 32'(node));
+      expect_register(node_slice_address(1, node), 32'h3333_0000 | 32'(node), "a write after an APB reset");
+    end
+
+    // A common node map write cut by an APB reset reaches all four slices or none
+    for (int delay = 0; delay < 7; delay++) begin
+      logic [31:0] first;
+      node = 210 + delay;
+      write_register(node_address(node), 32'h4444_0000 | 32'(node));
+      reset_apb_during(1'b1, node_address(node), 32'h5555_0000 | 32'(node), delay, completed);
+      apb(1'b0, node_slice_address(0, node), 32'd0, first, error, 40, 1'b1);
+      if (error) fail($sformatf("the first read after an APB reset (delay %0d) ended with pslverr", delay));
+      for (int slice = 1; slice < 4; slice++) expect_register(node_slice_address(slice, node), first, "a common write cut by an APB reset");
+      if (first != (32'h4444_0000 | 32'(node)) && first != (32'h5555_0000 | 32'(node))) fail($sformatf("node %0d reads %08h after an APB reset", node, first));
+    end
+
+    // A read cut by an APB reset must not answer the next read
+    write_register(threshold_address(1), 32'h111);
+    write_register(threshold_address(3), 32'h333);
+    for (int delay = 0; delay < 7; delay++) begin
+      reset_apb_during(1'b0, threshold_address(1), 32'd0, delay, completed);
+      apb(1'b0, threshold_address(3), 32'd0, data, error, 40, 1'b1);
+      if (error || data != 32'h333) fail($sformatf("the first read after an APB reset (delay %0d) returned %08h, error %0d", delay, data, error));
+      expect_register(threshold_address(1), 32'h111, "THRESHOLD1 after an APB reset");
+    end
+    write_register(threshold_address(1), THRESHOLD_RESET);
+    write_register(threshold_address(3), THRESHOLD_RESET);
+
+    // Clearing ROUTE_EN closes ingress once the write has ended
+    peer_send_run = 1'b0;
+    write_register(REG_CTRL, 32'd0);
+    ingress_allowed = 1'b0;
+    wait_delivered(3000, "ROUTE_EN was cleared", 1'b0);
+    expect_register(REG_STATUS, 32'h0000_000F, "STATUS with ingress closed and the router drained");
+    ingress_allowed = 1'b1;
+    write_register(REG_CTRL, 32'd1);
+    peer_send_run = 1'b1;
+    cycles(200);
+    finish_traffic("the APB test");
+  endtask
+
+  // ==========================================================================
+  // Test: random mixed traffic with configuration accesses
+  // ==========================================================================
+
+  task automatic test_random();
+    logic [7:0]  nodes [32];
+    logic [31:0] data;
+    int          node;
+
+    start_router(1'b0);
+    for (int index = 0; index < 32; index++) begin
+      nodes[index] = (index < 16) ? 8'(index) : 8'(16 + draw(240));
+      program_node(int'(nodes[index]));
+      u_score.set_steer(int'(nodes[index]), STEER_EITHER);
+    end
+    enable_routing();
+    wait_link();
+
+    for (int engine = 0; engine < 4; engine++) begin
+      for (int slot = 0; slot < 8; slot++) source_nodes[engine][slot] = nodes[draw(32)];
+      source_count[engine]    = 4'd8;
+      source_gap[engine]      = 7'(draw(60));
+      source_withdraw[engine] = 7'(draw(20));
+      source_quota[engine]    = UNLIMITED;
+      source_run[engine]      = 1'b1;
+      sink_percent[engine]    = 7'(50 + draw(51));
+    end
+    peer_stream(4'b1111, 30 + draw(40));
+    peer_sink_percent = 7'(60 + draw(41));
+
+    for (int step = 0; step < 60; step++) begin
+      case (draw(8))
+        0: write_register(threshold_address(draw(4)), draw(2) == 0 ? THRESHOLD_RESET : 32'(draw(64)));
+        1: begin
+          read_register(pressure_address(draw(5)), data);
+          if (data > PRESSURE_MAX) fail($sformatf("a pressure register reads %08h", data));
+        end
+        2: begin
+          read_register(inflight_address(draw(4), int'(nodes[draw(32)])), data);
+          if (data > 511) fail($sformatf("an in-flight counter reads %08h", data));
+        end
+        3: begin
+          node = int'(nodes[16 + draw(16)]);
+          u_score.remap_begin(node, int'(nodes[draw(32)]));
+          write_register(node_address(node), node_map[u_score.alias_node[node]]);
+          u_score.remap_end(node);
+        end
+        4: begin
+          sink_hold[draw(4)] = 1'b1;
+          cycles(20 + draw(300));
+          sink_hold = '0;
+        end
+        5: begin
+          peer_sink_hold = 1'b1;
+          cycles(20 + draw(200));
+          peer_sink_hold = 1'b0;
+        end
+        6: cycle_peer(1 + draw(60), 16);
+        default: begin
+          read_register(REG_STATUS, data);
+          if (!data[STATUS_CLEAR_DONE]) fail($sformatf("STATUS reads %08h during traffic", data));
+        end
+      endcase
+      cycles(draw(60));
+    end
+    finish_traffic("random traffic");
+    wait_status(STATUS_ROUTER_IDLE, 1'b1, 30, "after random traffic");
+    for (int destination = 0; destination < 5; destination++) expect_register(pressure_address(destination), 32'd0, "pressure after random traffic");
+    for (int index = 0; index < 4; index++) expect_register(inflight_address(index, int'(nodes[index * 8])), 32'd0, "in-flight count after random traffic");
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  localparam longint WATCHDOG_CYCLES = 60000;
+
+  task automatic conclude();
+    u_score.check_all_arrived();
+    if (errors + u_score.errors + peer_errors == 0) begin
+      $display("%s: %0d cycles, records in %0d %0d %0d %0d %0d", test, cycle, u_score.in_count[0], u_score.in_count[1],
+               u_score.in_count[2], u_score.in_count[3], u_score.in_count[4]);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in test %s, the first listed above", errors + u_score.errors + peer_errors, test);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    case (test)
+      "workload":   test_workload();
+      "steer":      test_steer();
+      "ordered":    test_ordered();
+      "stall":      test_stall();
+      "link":       test_link();
+      "core_reset": test_core_reset();
+      "apb":        test_apb();
+      "random":     test_random();
+      default:      fail($sformatf("no test named %s", test));
+    endcase
+    conclude();
+  end
+
+  initial begin
+    @(negedge clk);
+    while (cycle < WATCHDOG_CYCLES) @(negedge clk);
+    fail($sformatf("watchdog: the test did not end within %0d cycles", WATCHDOG_CYCLES));
+    conclude();
+  end
+
+endmodule
