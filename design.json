@@ -7,24 +7,97 @@
     "rtl/wgr_reset_sync.sv",
     "rtl/wgr_sram_256x128.sv",
     "rtl/wgr_sram_256x32.sv",
+    "rtl/wgr_slice_nodemap.sv",
+    "rtl/wgr_slice_ingress.sv",
+    "rtl/wgr_slice_inflight.sv",
+    "rtl/wgr_slice_bank.sv",
+    "rtl/wgr_rr_arbiter.sv",
+    "rtl/wgr_slice_sched.sv",
+    "rtl/wgr_slice_delivery.sv",
+    "rtl/wgr_slice_cfg.sv",
     "rtl/wgr_slice.sv",
+    "rtl/wgr_xbar_input.sv",
+    "rtl/wgr_xbar_allocator.sv",
+    "rtl/wgr_xbar_output.sv",
     "rtl/wgr_xbar.sv",
+    "rtl/wgr_apb_frontend.sv",
+    "rtl/wgr_regs.sv",
+    "rtl/wgr_pressure.sv",
+    "rtl/wgr_d2d_adapter.sv",
     "rtl/wgr_top.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": {"top": "wgr_tb", "files": ["tb/wgr_tb.sv"], "inc": [], "data": [], "seconds": 40,
-            "plusargs": ["+test=workload"]},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "wgr_tb",
+    "files": [
+      "tb/wgr_tb_pkg.sv",
+      "tb/wgr_tb_source.sv",
+      "tb/wgr_tb_sink.sv",
+      "tb/wgr_tb_peer.sv",
+      "tb/wgr_tb_apb.sv",
+      "tb/wgr_tb_scoreboard.sv",
+      "tb/wgr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tb/vectors"
+    ],
+    "seconds": 22,
+    "plusargs": [
+      "+test=workload",
+      "+test=steer",
+      "+test=ordered",
+      "+test=stall",
+      "+test=link",
+      "+test=core_reset",
+      "+test=apb",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/wgr_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/wgr_top.mk", "sdc": ["constraints/wgr_top.sdc"]},
-  "goal": {"figure": "bench_port_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/wgr_top.mk",
+    "sdc": [
+      "constraints/wgr_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_port_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -272,9 +272,8 @@ without protection or write strobes. Every access is 32 bits wide.
   ends with ``apb_pready`` high for one cycle. Outside the node map clear an
   access has at most 16 wait states. During the clear a node map access waits
   until the clear ends.
-- ``apb_prdata`` is valid in the cycle in which ``apb_pready`` is high for a
-  read without error. It is 0 when an access ends with an error, and in other
-  cycles its value has no meaning.
+- ``apb_prdata`` carries the read data in the cycle in which ``apb_pready`` is
+  high for a read without error, and is 0 in every other cycle.
 - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` come from registers.
   ``apb_pready`` is low outside the access phase.
 
