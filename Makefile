@@ -1,0 +1,42 @@
+# ============================================================================
+# Makefile  --  Crawfish-WGR build, test and sign-off entry points
+# ============================================================================
+
+SHELL   := /bin/bash
+LEVELS  := wgr_slice wgr_xbar wgr_top
+THREADS ?= 4
+
+.PHONY: all ci test model signoff clean xcheck xcheck-bad designs
+
+all: ci
+
+# ----------------------------------------------------------------------------
+# Flow and models
+# ----------------------------------------------------------------------------
+-include flow/flow.mk
+-include model/murphi/model.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci:
+	python3 scripts/run_ci.py
+
+test:
+	python3 -m pytest -q tests
+
+designs:
+	python3 scripts/write_designs.py
+
+# ----------------------------------------------------------------------------
+# Four-state check after reset
+# ----------------------------------------------------------------------------
+xcheck:
+	python3 scripts/xcheck.py --out build/xcheck
+
+# Must fail: a control register without its reset
+xcheck-bad:
+	! python3 scripts/xcheck.py --out build/xcheck_bad --patch tests/cases/xcheck_down_count_no_reset.patch
+
+clean:
+	rm -rf build/*
