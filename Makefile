@@ -36,7 +36,8 @@ xcheck:
 
 # Must fail: a control register without its reset
 xcheck-bad:
-	! python3 scripts/xcheck.py --out build/xcheck_bad --patch tests/cases/xcheck_down_count_no_reset.patch
+	python3 scripts/xcheck.py --out build/xcheck_bad --patch tests/cases/xcheck_down_count_no_reset.patch; \
+	test $$? -eq 1
 
 clean:
 	rm -rf build/*

@@ -30,7 +30,7 @@ and the test or run that covers it.  Testbench runs are named ``+test=NAME``.
      - Requests come from entry state registered at the write edge, a granted
        entry leaves the request set at the grant edge, and each output takes
        its oldest entry.
-     - ``+test=stream``; ``port_rate_pct`` in ``+test=workload``; ``make
+     - ``+test=workload`` (single streams and ``port_rate_pct``); ``make
        model`` (``bank_pipeline``, ``bank_pipeline_buffer_four``)
    * - R2
      - serious
@@ -60,7 +60,7 @@ and the test or run that covers it.  Testbench runs are named ``+test=NAME``.
        stretches the crossbar loop.
      - L = 2, receive FIFO depth 16 derived from it and kept as a parameter,
        FIFO next to port 4, both adapter stages on the pin side.
-     - ``+test=workload`` with the peer at L = 2; ``+test=d2d``
+     - ``+test=workload`` with the peer at L = 2; ``+test=link``
    * - R5
      - serious
      - One die resets alone: the other die's transmit credits stay at 0 for
@@ -68,7 +68,7 @@ and the test or run that covers it.  Testbench runs are named ``+test=NAME``.
      - ``d2d_link_up`` and ``d2d_peer_up``; the count is 0 while either side is
        down and loads at link-up; arrivals are discarded while down; lost
        records are stated.  Completed by S1 and M1.
-     - ``+test=core_reset``, ``+test=peer_reset``, each followed by traffic at
+     - ``+test=core_reset``, ``+test=link``, each followed by traffic at
        full rate; ``make model`` (``credit_link``)
    * - R6
      - serious
@@ -128,7 +128,7 @@ and the test or run that covers it.  Testbench runs are named ``+test=NAME``.
      - A zero in-flight counter does not show that a node's records have left
        the crossbar and the delivery FIFOs, so a remap can reorder.
      - Router-idle status bit; the specification gives the remap procedure.
-     - ``+test=remap`` (ordered node remapped after router idle, order checked)
+     - ``+test=ordered`` (ordered node remapped after router idle, order checked)
    * - R13
      - minor
      - A handshake completes on the edge at which reset asserts, because ready
@@ -143,7 +143,7 @@ and the test or run that covers it.  Testbench runs are named ``+test=NAME``.
      - link_up stays low during core reset and after any drop until the
        receive FIFO is empty and no credit is in the return stages; credits
        load on the rising edge of link active.
-     - ``+test=core_reset``, ``+test=peer_reset``; ``make model``
+     - ``+test=core_reset``, ``+test=link``; ``make model``
        (``credit_link_plan``)
    * - S2
      - serious
@@ -154,7 +154,7 @@ and the test or run that covers it.  Testbench runs are named ``+test=NAME``.
        without a credit and discards while ``p4_link_up`` is low, and
        pressure 4 reads 1023, so non-ordered records for the other die stay
        local.
-     - ``+test=link_down``, ``+test=pressure``; ``make model``
+     - ``+test=link``, ``+test=steer``; ``make model``
        (``credit_link_blocked_output``)
    * - S3
      - serious
@@ -174,7 +174,7 @@ and the test or run that covers it.  Testbench runs are named ``+test=NAME``.
        ``rst_n`` clears only the handshake flops, and a one-flop copy resets the
        rest one edge later; no output is gated by reset; every partition
        releases on the same edge.
-     - ``+test=core_reset``, ``+test=apb_reset`` (reset in mid-traffic, access
+     - ``+test=core_reset``, ``+test=apb`` (reset in mid-traffic, access
        in the first cycle after); timing of the reset paths in sign-off
    * - S5
      - serious
@@ -183,7 +183,8 @@ and the test or run that covers it.  Testbench runs are named ``+test=NAME``.
        credits at link-up.
      - Crossbar inputs ``p4_link_up`` and ``p4_credit_init``; the count is 0
        while ``p4_link_up`` is low and loads on its rising edge.
-     - ``+test=d2d`` with ``D2D_CREDITS`` below 16; ``+test=peer_reset``
+     - ``+test=link`` with ``D2D_CREDITS`` below 16 and after a reset of the
+       other die
    * - S6
      - serious
      - After a reset of the APB domain alone the core still holds ack for the
@@ -192,7 +193,7 @@ and the test or run that covers it.  Testbench runs are named ``+test=NAME``.
      - The core abandons an access when the synchronized request falls, and
        the ack synchronizer resets to 1, so no request is raised before ack has
        been seen low.
-     - ``+test=apb_reset``
+     - ``+test=apb``
    * - M1
      - serious
      - With link_up held low only until the receive side drains, a die that
@@ -202,7 +203,7 @@ and the test or run that covers it.  Testbench runs are named ``+test=NAME``.
        again, which can repeat.
      - After every drop, link_up stays low for longer than the link-state
        round trip (Protocol models, section 4).
-     - ``+test=core_reset``, ``+test=peer_reset`` with a three-cycle reset;
+     - ``+test=core_reset``, ``+test=link`` with a three-cycle reset;
        ``make model`` (``credit_link_drain_only``,
        ``credit_link_drain_only_credits``)
    * - M2

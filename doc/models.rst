@@ -379,7 +379,7 @@ shortened from ``build/murphi/NAME.log``.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``credit_link_plan`` and ``credit_link_drain_only_credits``, for runs
-``+test=core_reset`` and ``+test=peer_reset``.  Run D2D traffic at full rate,
+``+test=core_reset`` and ``+test=link``.  Run D2D traffic at full rate,
 reset one die's core for the minimum three cycles while the other die is
 returning credits, and check that the transmit count never exceeds 16 and the
 peer's receive FIFO never overflows.
@@ -415,7 +415,7 @@ transmit credits must load once.
 5.3 Local traffic stopped by a down link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``credit_link_blocked_output``, for run ``+test=link_down``.  Hold the other die
+``credit_link_blocked_output``, for run ``+test=link``.  Hold the other die
 down, offer records for it and local records from the same engine, and check
 that local records keep flowing at full rate.
 
@@ -491,8 +491,7 @@ the SRAM.
 5.7 Input buffer of four entries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``bank_pipeline_buffer_four``, for runs ``+test=stream`` and
-``+test=workload``.  A single stream from one input to one output must carry
+``bank_pipeline_buffer_four``, for run ``+test=workload``.  A single stream from one input to one output must carry
 one flit per cycle, which holds at 5 entries.
 
 .. code-block:: text

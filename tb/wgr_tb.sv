@@ -10,6 +10,12 @@ module wgr_tb;
   localparam logic [31:0] UNLIMITED        = 32'hFFFF_FFFF;
   localparam int          STREAM_LENGTH    = 100;
   localparam int          CROSSBAR_CREDITS = 5;
+  localparam int          CLEAR_CYCLES     = 256;
+  localparam int          HOLD_NODE        = 40;
+
+  // A stream that restarts after a stall runs on buffered records first, and its bank's pops reach the
+  // engine after the crossbar and delivery stages, so the rate is checked from a little later
+  localparam int          STALL_SETTLE_CYCLES = 20;
 
   // ==========================================================================
   // Clocks and resets
@@ -131,6 +137,7 @@ module wgr_tb;
   logic [3:0][3:0]       source_count;
   logic [3:0][7:0][7:0]  source_nodes;
   logic [3:0][31:0]      source_quota;
+  logic [3:0]            source_sweep;
   logic [3:0][31:0]      source_accepted;
   logic [3:0][6:0]       sink_percent;
   logic [3:0]            sink_hold;
@@ -144,6 +151,7 @@ module wgr_tb;
       .node_count  (source_count[engine]),
       .nodes       (source_nodes[engine]),
       .quota       (source_quota[engine]),
+      .sweep       (source_sweep[engine]),
       .valid       (in_valid[engine]),
       .flit        (in_flit[engine]),
       .ready       (in_ready[engine]),
@@ -260,6 +268,16 @@ module wgr_tb;
   int          tx_outstanding_most;
   int          tx_credit_limit;
   longint      release_cycle;
+  int          release_edges;
+  int          preset_edges;
+  logic [2:0]  link_history;
+  logic [2:0]  peer_history;
+  logic [3:0]  reset_history;
+  int          link_low_cycles;
+  int          link_rises;
+  int          link_falls;
+  int          peer_rises;
+  int          peer_falls;
 
   initial begin
     for (int line = 0; line < 512; line++) steer_vectors[line] = '0;
@@ -277,6 +295,16 @@ module wgr_tb;
     tx_outstanding_most = 0;
     tx_credit_limit     = 16;
     release_cycle       = 0;
+    release_edges       = 0;
+    preset_edges        = 0;
+    link_history        = '0;
+    peer_history        = '0;
+    reset_history       = '0;
+    link_low_cycles     = 0;
+    link_rises          = 0;
+    link_falls          = 0;
+    peer_rises          = 0;
+    peer_falls          = 0;
     rst_n               = 1'b0;
     presetn             = 1'b0;
     ingress_allowed     = 1'b0;
@@ -286,6 +314,7 @@ module wgr_tb;
     source_count        = '0;
     source_nodes        = '0;
     source_quota        = '0;
+    source_sweep        = '0;
     sink_percent        = {4{7'd100}};
     sink_hold           = '0;
     peer_reset          = 1'b1;
@@ -322,16 +351,56 @@ module wgr_tb;
     return int'(random_state % 32'(range));
   endfunction
 
+  // The input register takes a fall of peer_up one edge after the pins show it, and link_up falls on the
+  // next edge. The history holds the last three cycles, newest in bit 0.
+  function automatic void check_link_state();
+    logic in_reset;
+    logic peer_fell;
+    in_reset  = !(&reset_history);
+    peer_fell = peer_history[2] && !peer_history[1];
+    if (link_history[0] && !d2d_link_up && !in_reset && !peer_fell) begin
+      fail_once("d2d_link_up fell without a core reset or a fall of d2d_peer_up", "");
+    end
+    if (link_history[1] && link_history[0] && d2d_link_up && !in_reset && peer_fell) begin
+      fail_once("d2d_link_up stayed high after d2d_peer_up fell on an active link", "");
+    end
+    if (!link_history[0] && d2d_link_up && reset_history[1:0] == 2'b11) begin
+      if (link_low_cycles < LINK_LOW_CYCLES || release_edges < LINK_LOW_CYCLES) begin
+        fail_once("d2d_link_up rose too soon", $sformatf("(low for %0d cycles, %0d after reset)", link_low_cycles, release_edges));
+      end
+    end
+  endfunction
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
-    // Handshakes closed through a core reset
+    // Handshakes closed through a core reset, from its third edge
     reset_edges <= rst_n ? 0 : reset_edges + 1;
-    if (checks_armed && !rst_n && reset_edges >= 3) begin
+    if (!rst_n && reset_edges >= 3) begin
       if (in_ready != 4'd0 || out_valid != 4'd0 || d2d_tx_valid || d2d_rx_credit || d2d_link_up) begin
         fail_once("a handshake output is open during a core reset", $sformatf("(%0d cycles in)", reset_edges + 1));
       end
     end
+
+    // Ingress closed until routing is enabled, and through the node map clear
+    release_edges <= rst_n ? release_edges + 1 : 0;
+    if (checks_armed && in_ready != 4'd0) begin
+      if (!ingress_allowed) fail_once("an engine input is ready while ingress must be closed", $sformatf("(ready %04b)", in_ready));
+      if (rst_n && release_edges < CLEAR_CYCLES) begin
+        fail_once("an engine input is ready before the node map clear can have ended", $sformatf("(%0d cycles after reset)", release_edges));
+      end
+    end
+
+    // Link state at the pins
+    if (checks_armed) check_link_state();
+    link_low_cycles <= d2d_link_up ? 0 : link_low_cycles + 1;
+    link_rises      <= link_rises + int'(d2d_link_up && !link_history[0]);
+    link_falls      <= link_falls + int'(!d2d_link_up && link_history[0]);
+    peer_rises      <= peer_rises + int'(d2d_peer_up && !peer_history[0]);
+    peer_falls      <= peer_falls + int'(!d2d_peer_up && peer_history[0]);
+    link_history    <= {link_history[1:0], d2d_link_up};
+    peer_history    <= {peer_history[1:0], d2d_peer_up};
+    reset_history   <= {reset_history[2:0], rst_n};
 
     // Link credits in use
     if (!d2d_link_up || !d2d_peer_up) begin
@@ -355,6 +424,11 @@ module wgr_tb;
   end
 
   always @(posedge pclk) begin
+    preset_edges <= presetn ? 0 : preset_edges + 1;
+    if (!presetn && preset_edges >= 3 && (apb_pready || apb_pslverr || apb_prdata != 32'd0)) begin
+      fail_once("an APB output is not at its reset value while presetn is low", $sformatf("(pready %0d, pslverr %0d, prdata %08h)",
+                apb_pready, apb_pslverr, apb_prdata));
+    end
     if (checks_armed && presetn) begin
       if (apb_pready && !(apb_psel && apb_penable)) begin
         fail_once("apb_pready is high outside an access phase", $sformatf("(psel %0d, penable %0d)", apb_psel, apb_penable));
@@ -374,7 +448,8 @@ module wgr_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  // Outside the node map clear an access has at most 16 wait states, and an error response none
+  // Outside the node map clear an access has at most 16 wait states. An error that the front end decides
+  // alone ends after exactly one; a larger bound admits an access that the core domain drops in a reset.
   task automatic apb(input logic write, input logic [15:0] address, input logic [31:0] data,
                      output logic [31:0] read_data, output logic error, input int most_waits = 16,
                      input logic immediate = 1'b0);
@@ -384,9 +459,9 @@ module wgr_tb;
     u_apb.access(write, address, data, immediate, read_data, error, aborted, timed_out, waits);
     if (timed_out) fail($sformatf("APB %s of %04h got no pready", write ? "write" : "read", address));
     if (aborted) fail($sformatf("APB %s of %04h was cut by an APB reset", write ? "write" : "read", address));
-    if (error && waits > 0 && most_waits <= 16) begin
+    if (error && waits != 1 && most_waits <= 16) begin
       fail($sformatf("APB %s of %04h ended with pslverr after %0d wait states", write ? "write" : "read", address, waits));
-    end else if (waits > most_waits) begin
+    end else if (waits > most_waits && !(error && waits == 1)) begin
       fail($sformatf("APB %s of %04h took %0d wait states", write ? "write" : "read", address, waits));
     end
     @(negedge clk);
@@ -477,6 +552,19 @@ module wgr_tb;
       cycles(1);
     end
     fail("the link did not come up");
+  endtask
+
+  // The front end refuses accesses until it sees the core domain active
+  task automatic wait_core_active();
+    logic [31:0] data;
+    logic        error;
+    int          tries;
+    tries = 0;
+    do begin
+      apb(1'b0, REG_STATUS, 32'd0, data, error, 16, 1'b1);
+      tries++;
+    end while (error && tries < 30);
+    if (error) fail("the core domain was never seen active after a core reset");
   endtask
 
   task automatic start_router_with_roles();
@@ -793,17 +881,6 @@ module wgr_tb;
     cycles(400);
     finish_traffic("ordered streams with stalls");
 
-    // A stall that fills the bank's SRAM, then full rate once it has drained
-    stream(0, 2, 0);
-    cycles(200);
-    sink_hold[2] = 1'b1;
-    cycles(150);
-    sink_hold[2] = 1'b0;
-    cycles(400);
-    measure(300);
-    expect_rates(5'b00001, 5'b00100, "one stream after a 150-cycle stall");
-    finish_traffic("the stream after a stall");
-
     // Remap of an ordered node once the router is idle
     stream(0, 1, 0);
     stream(2, 1, 30);
@@ -840,9 +917,27 @@ module wgr_tb;
   // ==========================================================================
 
   task automatic test_stall();
-    logic [31:0] count;
-    logic [31:0] accepted;
+    logic [3:0][31:0] count;
+    logic [3:0][31:0] accepted;
+    int               gaps;
     start_router_with_roles();
+
+    // A stall that fills the bank's SRAM: while ingress keeps pushing, one record a cycle follows from
+    // shortly after the release, through the SRAM drain and the return to the bypass
+    stream(0, 2, 0);
+    cycles(200);
+    sink_hold[2] = 1'b1;
+    cycles(150);
+    sink_hold[2] = 1'b0;
+    cycles(STALL_SETTLE_CYCLES);
+    gaps = 0;
+    for (int index = 0; index < 400; index++) begin
+      if (!(out_valid[2] && out_ready[2])) gaps++;
+      cycles(1);
+    end
+    if (gaps != 0) fail($sformatf("one stream after a 150-cycle stall missed %0d of 400 cycles", gaps));
+    finish_traffic("the stream after a stall");
+
     stream(0, 2, 0);
     stream(2, 3, 0);
     stream(3, 5, 0);
@@ -879,39 +974,60 @@ module wgr_tb;
     expect_rates(5'b00000, 5'b11101, "after engine 1 took records again");
     finish_traffic("the engine stall");
 
-    // Records of one node in two banks hold ingress once its in-flight counter reaches 511, with bank 2
-    // still short of full
-    u_score.set_steer(9, STEER_HOME);
-    sink_hold[1] = 1'b1;
-    sink_hold[2] = 1'b1;
-    insert_records(0, 9, 200);
+    // In every slice, records of one node in two banks hold ingress once its in-flight counter reaches 511,
+    // with the second bank still short of full
+    sink_hold = '1;
+    for (int slice = 0; slice < 4; slice++) begin
+      write_register(node_slice_address(slice, HOLD_NODE), 32'((slice + 1) % 4));
+      u_score.set_route(slice, HOLD_NODE, (slice + 1) % 4);
+    end
+    fork
+      insert_records(0, HOLD_NODE, 200);
+      insert_records(1, HOLD_NODE, 200);
+      insert_records(2, HOLD_NODE, 200);
+      insert_records(3, HOLD_NODE, 200);
+    join
     cycles(100);
-    read_register(inflight_address(0, 9), count);
-    if (count == 0 || count > 256) fail($sformatf("200 records for a stopped engine left an in-flight count of %0d", count));
-    insert_records(0, 9, 256 - int'(count));
+    for (int slice = 0; slice < 4; slice++) begin
+      read_register(inflight_address(slice, HOLD_NODE), count[slice]);
+      if (count[slice] == 0 || count[slice] > 256) fail($sformatf("200 records for a stopped engine left slice %0d an in-flight count of %0d", slice, count[slice]));
+    end
+    fork
+      insert_records(0, HOLD_NODE, 256 - int'(count[0]));
+      insert_records(1, HOLD_NODE, 256 - int'(count[1]));
+      insert_records(2, HOLD_NODE, 256 - int'(count[2]));
+      insert_records(3, HOLD_NODE, 256 - int'(count[3]));
+    join
     cycles(50);
-    expect_register(inflight_address(0, 9), 32'd256, "in-flight count with 256 records in bank 1");
-    u_score.remap_begin(9, 10);
-    write_register(node_address(9), node_map[10]);
-    u_score.remap_end(9);
-    source_nodes[0] = {8{8'd9}};
-    source_count[0] = 4'd1;
-    source_quota[0] = source_accepted[0] + 300;
-    source_run[0]   = 1'b1;
+    for (int slice = 0; slice < 4; slice++) begin
+      expect_register(inflight_address(slice, HOLD_NODE), 32'd256, $sformatf("in-flight count of slice %0d with 256 records in bank 1", slice));
+      write_register(node_slice_address(slice, HOLD_NODE), 32'((slice + 2) % 4));
+      u_score.set_route(slice, HOLD_NODE, (slice + 2) % 4);
+    end
+    for (int engine = 0; engine < 4; engine++) begin
+      source_nodes[engine] = {8{8'(HOLD_NODE)}};
+      source_count[engine] = 4'd1;
+      source_gap[engine]   = '0;
+      source_quota[engine] = source_accepted[engine] + 300;
+      source_run[engine]   = 1'b1;
+    end
     cycles(600);
-    expect_register(inflight_address(0, 9), 32'd511, "in-flight count at its maximum");
-    accepted = source_accepted[0];
+    for (int slice = 0; slice < 4; slice++) begin
+      expect_register(inflight_address(slice, HOLD_NODE), 32'd511, $sformatf("in-flight count of slice %0d at its maximum", slice));
+    end
+    accepted = source_accepted;
     cycles(100);
-    if (source_accepted[0] != accepted) fail("ingress took records while a node's in-flight counter was at 511");
-    expect_register(pressure_address(2), 32'd255, "pressure of bank 2, which has room, during the in-flight hold");
+    if (source_accepted != accepted) fail("ingress took records while a node's in-flight counter was at 511");
+    for (int destination = 0; destination < 5; destination++) begin
+      expect_register(pressure_address(destination), destination < 4 ? 32'd511 : 32'd0, "pressure during the in-flight hold");
+    end
     sink_hold = '0;
-    for (int waited = 0; source_accepted[0] < source_quota[0] && waited < 2000; waited++) cycles(1);
+    for (int waited = 0; source_accepted != source_quota && waited < 2000; waited++) cycles(1);
     finish_traffic("the in-flight counter hold");
     wait_status(STATUS_ROUTER_IDLE, 1'b1, 30, "after the in-flight counter hold");
-    expect_register(inflight_address(0, 9), 32'd0, "in-flight count after draining");
-    u_score.remap_begin(9, 9);
-    write_register(node_address(9), node_map[9]);
-    u_score.remap_end(9);
+    for (int slice = 0; slice < 4; slice++) begin
+      expect_register(inflight_address(slice, HOLD_NODE), 32'd0, $sformatf("in-flight count of slice %0d after draining", slice));
+    end
   endtask
 
   // ==========================================================================
@@ -927,6 +1043,28 @@ module wgr_tb;
     peer_reset = 1'b0;
     wait_link();
   endtask
+
+  // Link signal changes over a reset of one die
+  int falls_before;
+  int rises_before;
+  int peer_falls_before;
+  int peer_rises_before;
+
+  task automatic link_counts_before();
+    falls_before      = link_falls;
+    rises_before      = link_rises;
+    peer_falls_before = peer_falls;
+    peer_rises_before = peer_rises;
+  endtask
+
+  function automatic void expect_link_counts(int changes, string what);
+    if (link_falls - falls_before != changes || link_rises - rises_before != changes
+        || peer_falls - peer_falls_before != changes || peer_rises - peer_rises_before != changes) begin
+      fail($sformatf("%s: d2d_link_up fell %0d and rose %0d times, d2d_peer_up fell %0d and rose %0d times, expected %0d each", what,
+                     link_falls - falls_before, link_rises - rises_before, peer_falls - peer_falls_before,
+                     peer_rises - peer_rises_before, changes));
+    end
+  endfunction
 
   task automatic test_link();
     logic [31:0] status;
@@ -952,6 +1090,8 @@ module wgr_tb;
     insert_records(0, 12, 20);
     insert_records(1, 5, 40);
     cycles(100);
+    measure(300);
+    expect_rates(ENGINE_PORTS, ENGINE_PORTS, "local traffic with records for the other die held in bank 0");
     u_score.set_steer(12, STEER_EITHER);
     cycle_peer(1, 16);
     write_register(threshold_address(0), THRESHOLD_RESET);
@@ -992,6 +1132,51 @@ module wgr_tb;
     sink_hold[0] = 1'b0;
     cycles(300);
 
+    // Flits for the other die fill input 3, then the other die goes down: output 4 discards them and
+    // engine 3's local records flow at full rate
+    u_score.set_steer(12, STEER_EITHER);
+    peer_send_run   = 1'b0;
+    source_run[2]   = 1'b0;
+    source_nodes[3] = {4{8'd0, 8'd12}};
+    source_count[3] = 4'd2;
+    peer_sink_hold  = 1'b1;
+    cycles(200);
+    measure(100);
+    if (rate_out[0] != 0) fail($sformatf("input 3 sent %0d%% to engine 0 while its buffer held only flits for the other die", rate_out[0]));
+    peer_reset = 1'b1;
+    cycles(400);
+    measure(300);
+    expect_rates(5'b01000, 5'b00000, "engine 3 with the other die down after its flits filled input 3");
+    if (rate_out[0] == 0) fail("input 3 stayed stopped after the other die went down");
+    peer_reset      = 1'b0;
+    peer_sink_hold  = 1'b0;
+    source_nodes[3] = {8{8'd5}};
+    source_count[3] = 4'd1;
+    source_run[2]   = 1'b1;
+    peer_send_run   = 1'b1;
+    wait_link();
+    cycles(300);
+
+    // A three-cycle reset of the other die while this die's receive FIFO is full: link_up stays low until
+    // the FIFO has drained, and each side's link signal falls and rises once
+    sink_hold[0] = 1'b1;
+    cycles(150);
+    link_counts_before();
+    peer_reset = 1'b1;
+    cycles(3);
+    peer_reset = 1'b0;
+    cycles(20);
+    for (int waited = 0; waited < 300; waited++) begin
+      if (d2d_link_up) fail_once("d2d_link_up rose while the receive FIFO held records", "");
+      cycles(1);
+    end
+    sink_hold[0] = 1'b0;
+    wait_link();
+    cycles(300);
+    expect_link_counts(1, "a three-cycle reset of the other die");
+    measure(400);
+    expect_rates(ALL_PORTS, ALL_PORTS, "after the other die's reset with a full receive FIFO");
+
     // Programmed transmit credits
     write_register(REG_D2D_CREDITS, 32'd6);
     expect_register(REG_D2D_CREDITS, 32'd6, "D2D_CREDITS");
@@ -1027,6 +1212,37 @@ module wgr_tb;
       program_node(node);
       u_score.remap_end(node);
     end
+  endtask
+
+  // Every entry of the cleared map homes its node on engine 0, so engines 1 to 3 send each node twice
+  // through a bank, the second record after the first has left it
+  task automatic sweep_cleared_map();
+    logic [31:0] status;
+    stop_traffic();
+    for (int node = 0; node < 255; node++) begin
+      u_score.remap_begin(node, 8);
+      u_score.remap_end(node);
+    end
+    u_score.remap_begin(255, 10);
+    u_score.remap_end(255);
+    for (int engine = 1; engine < 4; engine++) begin
+      source_sweep[engine] = 1'b1;
+      source_gap[engine]   = 7'd67;
+      source_quota[engine] = source_accepted[engine] + 513;
+      source_run[engine]   = 1'b1;
+    end
+    enable_routing();
+    for (int waited = 0; source_accepted[3:1] != source_quota[3:1] && waited < 4000; waited++) cycles(1);
+    if (source_accepted[3:1] != source_quota[3:1]) fail("engines 1 to 3 could not send every node of the cleared map");
+    stop_traffic();
+    source_sweep = '0;
+    wait_delivered(2000, "the sweep of the cleared node map");
+    for (int node = 0; node < 256; node++) begin
+      u_score.remap_begin(node, node);
+      u_score.remap_end(node);
+    end
+    read_register(REG_STATUS, status);
+    if (!status[STATUS_ROUTER_IDLE]) fail("STATUS shows the router busy after the sweep of the cleared map");
   endtask
 
   task automatic test_core_reset();
@@ -1071,10 +1287,12 @@ module wgr_tb;
     expect_register(threshold_address(3), THRESHOLD_RESET, "THRESHOLD3 after a core reset");
     expect_register(REG_D2D_CREDITS, CREDITS_RESET, "D2D_CREDITS after a core reset");
     expect_register(inflight_address(3, 0), 32'd0, "in-flight count after a core reset");
+    sweep_cleared_map();
 
     // Full rate again
     program_roles();
     enable_routing();
+    start_permutation();
     wait_link();
     cycles(500);
     measure(600);
@@ -1087,6 +1305,7 @@ module wgr_tb;
     end
     peer_sink_percent = 7'd80;
     cycles(300);
+    link_counts_before();
     fork
       begin
         apb(1'b0, threshold_address(0), 32'd0, data, error, 200);
@@ -1111,6 +1330,7 @@ module wgr_tb;
     reprogram_after_clear();
     wait_link();
     cycles(300);
+    expect_link_counts(1, "a three-cycle core reset");
     finish_traffic("the core resets");
   endtask
 
@@ -1148,9 +1368,44 @@ module wgr_tb;
     logic        completed;
     logic        error;
     int          node;
+    int          ready_cycles;
+
+    start_router(1'b0);
+
+    // APB reset while a node map access waits on the clear, then an access in the first cycle after it
+    for (int index = 0; index < 4; index++) begin
+      node = 70 + index;
+      reset_core(10);
+      wait_core_active();
+      reset_apb_during(index[0], node_slice_address(1, node), 32'h7700_0000 | 32'(node), 1 + index / 2, completed);
+      apb(1'b0, threshold_address(1), 32'd0, data, error, 40, 1'b1);
+      if (error || data != THRESHOLD_RESET) begin
+        fail($sformatf("the first read after an APB reset during the clear returned %08h, error %0d", data, error));
+      end
+      apb(1'b0, node_slice_address(1, node), 32'd0, data, error, 400);
+      if (error || (data != 32'd0 && data != (32'h7700_0000 | 32'(node)))) begin
+        fail($sformatf("node %0d reads %08h, error %0d, after its access was cut by an APB reset", node, data, error));
+      end
+    end
+
+    // Nothing is performed while presetn is low
+    fork
+      begin
+        @(negedge pclk);
+        presetn = 1'b0;
+        repeat (12) @(posedge pclk);
+        #7;
+        presetn = 1'b1;
+      end
+      begin
+        repeat (3) @(posedge pclk);
+        u_apb.hold_access(1'b1, threshold_address(2), 32'h0000_0055, 6, ready_cycles);
+      end
+    join
+    if (ready_cycles != 0) fail("an APB access completed while presetn was low");
+    expect_register(threshold_address(2), THRESHOLD_RESET, "THRESHOLD2 after a write offered while presetn was low");
 
     // Reset values
-    start_router(1'b0);
     expect_register(REG_CTRL, 32'd0, "CTRL after reset");
     expect_register(REG_D2D_CREDITS, CREDITS_RESET, "D2D_CREDITS after reset");
     for (int class_index = 0; class_index < 4; class_index++) expect_register(threshold_address(class_index), THRESHOLD_RESET, "THRESHOLD after reset");

@@ -71,4 +71,26 @@ module wgr_tb_apb (
     pwrite  = 1'b0;
   endtask
 
+  // A transfer held in its access phase for a number of cycles whatever pready does
+  task automatic hold_access(input logic write, input logic [15:0] address, input logic [31:0] data, input int length,
+                             output int ready_cycles);
+    ready_cycles = 0;
+    @(negedge pclk);
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = write;
+    paddr   = address;
+    pwdata  = data;
+    @(negedge pclk);
+    penable = 1'b1;
+    repeat (length) begin
+      @(posedge pclk);
+      if (pready) ready_cycles++;
+      @(negedge pclk);
+    end
+    psel    = 1'b0;
+    penable = 1'b0;
+    pwrite  = 1'b0;
+  endtask
+
 endmodule

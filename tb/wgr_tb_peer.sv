@@ -40,10 +40,8 @@ module wgr_tb_peer
   output int           errors
 );
 
-  localparam int PHY_LATENCY = 2;
-  localparam int FIFO_DEPTH  = 16;
-  localparam int LOW_CYCLES  = 16;
-  localparam int RECORD_W    = 131;
+  localparam int FIFO_DEPTH = 16;
+  localparam int RECORD_W   = 131;
 
   // PHY in both directions
   logic [PHY_LATENCY-1:0][RECORD_W-1:0] toward_peer;
@@ -55,9 +53,8 @@ module wgr_tb_peer
 
   // Link state
   logic        up;
-  logic        active;
-  logic        seen_stage;
   logic        seen_up;
+  logic        was_active;
   int          low_cycles;
 
   // Receive side, whose FIFO is counted only: a record is checked as it enters
@@ -87,8 +84,8 @@ module wgr_tb_peer
     credit_toward_router = '0;
     up_toward_peer       = '0;
     up_toward_router     = '0;
-    seen_stage           = 1'b0;
     seen_up              = 1'b0;
+    was_active           = 1'b0;
     low_cycles           = 0;
     receive_first        = '0;
     receive_second       = '0;
@@ -103,7 +100,6 @@ module wgr_tb_peer
     send_second          = '0;
     sent                 = '0;
     up                   = 1'b0;
-    active               = 1'b0;
     accept_valid         = 1'b0;
     accept_dest          = '0;
     accept_flit          = '0;
@@ -148,12 +144,12 @@ module wgr_tb_peer
 
   // The other die, built as the Specification's D2D loop gives it edge by edge: two receive stages, the
   // receive FIFO, two credit stages, and on the sending side two credit stages, the credit capture, the
-  // grant, the output register and two transmit stages.
+  // grant, the output register and two transmit stages. Its link state has one input register.
   always_ff @(posedge clk) begin
     logic [RECORD_W-1:0] arrival;
     logic                router_up;
+    logic                active;
     logic                dropping;
-    logic                running;
     logic                leave;
     logic                send;
     logic [31:0]         draw;
@@ -169,9 +165,8 @@ module wgr_tb_peer
 
     if (reset) begin
       up             <= 1'b0;
-      active         <= 1'b0;
-      seen_stage     <= 1'b0;
       seen_up        <= 1'b0;
+      was_active     <= 1'b0;
       low_cycles     <= 0;
       receive_first  <= '0;
       receive_second <= '0;
@@ -186,29 +181,28 @@ module wgr_tb_peer
       sink_ready     <= 1'b0;
     end else begin
       // Link state
-      dropping   = up && active && !seen_up;
-      running    = active && !dropping;
-      seen_stage <= router_up;
-      seen_up    <= seen_stage;
-      active     <= up && seen_up && !dropping;
+      active     = up && seen_up;
+      dropping   = up && was_active && !seen_up;
+      seen_up    <= router_up;
+      was_active <= active;
       if (dropping) begin
         up         <= 1'b0;
         low_cycles <= 0;
       end else if (!up) begin
         low_cycles <= low_cycles + 1;
-        if (low_cycles + 1 >= LOW_CYCLES && occupancy == 0 && !receive_first[RECORD_W-1]
+        if (low_cycles + 1 >= LINK_LOW_CYCLES && occupancy == 0 && !receive_first[RECORD_W-1]
             && !receive_second[RECORD_W-1] && credit_return == 2'd0) begin
           up <= 1'b1;
         end
       end
 
-      // Receive stages, accepted only while both link signals are high at the pins
-      receive_first  <= (up && router_up) ? arrival : '0;
+      // Receive stages: a record needs the router's link_up in its own cycle and this die's two later
+      receive_first  <= router_up ? arrival : '0;
       receive_second <= receive_first;
       count = int'(occupancy);
       leave = sink_ready && count > 0;
       if (leave) count--;
-      if (receive_second[RECORD_W-1]) begin
+      if (receive_second[RECORD_W-1] && up) begin
         if (int'(occupancy) >= FIFO_DEPTH) begin
           fail("a record arrived with the receive FIFO full: the router sent without a credit");
         end else begin
@@ -220,29 +214,25 @@ module wgr_tb_peer
       end
       occupancy     <= 5'(count);
       sink_ready    <= !sink_hold && draw % 100 < 32'(sink_ready_percent);
-      credit_return <= running ? {credit_return[0], leave} : 2'd0;
+      credit_return <= active ? {credit_return[0], leave} : 2'd0;
 
-      // Send side
-      credit_arrival <= running ? {credit_arrival[1:0], credit_toward_peer[PHY_LATENCY-1]} : 3'd0;
-      usable = credits + int'(credit_arrival[2]);
-      if (running && usable > int'(send_credits)) begin
+      // Send side, with the credits loaded in the first active cycle
+      credit_arrival <= active ? {credit_arrival[1:0], credit_toward_peer[PHY_LATENCY-1] && router_up} : 3'd0;
+      usable = was_active ? credits + int'(credit_arrival[2]) : int'(send_credits);
+      if (active && usable > int'(send_credits)) begin
         fail($sformatf("the router returned %0d credits for a %0d-entry receive FIFO", usable, send_credits));
       end
-      send = running && send_run && sent < send_quota && (draw >> 8) % 100 >= 32'(send_gap_percent) && usable > 0;
-      if (!running) begin
-        credits <= (!active && up && seen_up) ? int'(send_credits) : 0;
-      end else begin
-        credits <= usable - int'(send);
-      end
+      send = active && send_run && sent < send_quota && (draw >> 8) % 100 >= 32'(send_gap_percent) && usable > 0;
+      credits <= active ? usable - int'(send) : 0;
       if (send) begin
         send_grant <= {1'b1, pick_target(send_targets, draw >> 16), make_flit(LINK_PRODUCER, int'(sent), 8'(draw >> 4))};
         sent       <= sent + 1;
       end else begin
         send_grant <= '0;
       end
-      send_output <= running ? send_grant : '0;
-      send_first  <= running ? send_output : '0;
-      send_second <= running ? send_first : '0;
+      send_output <= active ? send_grant : '0;
+      send_first  <= active ? send_output : '0;
+      send_second <= active ? send_first : '0;
     end
   end
 

@@ -10,6 +10,10 @@ package wgr_tb_pkg;
   localparam int TARGETS       = 8;
   localparam int SERIALS       = 65536;
 
+  // Link to the other die
+  localparam int PHY_LATENCY     = 2;
+  localparam int LINK_LOW_CYCLES = 2 * (PHY_LATENCY + 2);
+
   // Record states in the scoreboard. An optional record may be lost at a link drop. A doomed one was
   // inside the router when the core reset was asserted and may still leave before the reset acts; once
   // the reset ends it is lost, and a lost record must never arrive.

@@ -67,6 +67,11 @@ module wgr_tb_scoreboard
   longint            out_count [5];
   longint            cycle;
   logic              link_settled;
+  logic              link_up_before;
+  logic [1:0]        arrival_valid;
+  logic [1:0]        arrival_peer_up;
+  logic [1:0][1:0]   arrival_dest;
+  logic [1:0][127:0] arrival_flit;
   int                settled_cycles;
   int                cycles_out_of_reset;
   logic [3:0]        held_valid;
@@ -111,6 +116,11 @@ module wgr_tb_scoreboard
     mandatory_in_router = 0;
     cycle               = 0;
     link_settled        = 1'b0;
+    link_up_before      = 1'b0;
+    arrival_valid       = '0;
+    arrival_peer_up     = '0;
+    arrival_dest        = '0;
+    arrival_flit        = '0;
     settled_cycles      = 0;
     cycles_out_of_reset = 0;
     held_valid          = '0;
@@ -141,6 +151,11 @@ module wgr_tb_scoreboard
 
   function automatic void set_steer(int node, logic [1:0] mode);
     steer_mode[node] = mode;
+  endfunction
+
+  // For an entry written to one slice alone
+  function automatic void set_route(int producer, int node, int target);
+    route[producer * 256 + node] = 4'(target);
   endfunction
 
   // Records of the node still in the router may be looked up before or after the write
@@ -231,7 +246,7 @@ module wgr_tb_scoreboard
   // Events
   // ==========================================================================
 
-  function automatic void accept(int producer, logic [127:0] flit, logic [7:0] targets);
+  function automatic void accept(int producer, logic [127:0] flit, logic [7:0] targets, logic taken = 1'b1);
     int serial;
     serial = flit_serial(flit);
     if (!flit_intact(flit) || flit_producer(flit) != producer) begin
@@ -245,7 +260,7 @@ module wgr_tb_scoreboard
     next_serial[producer] = serial + 1;
     allowed[producer][serial] = targets;
     node_of[producer][serial] = flit_node(flit);
-    if (producer == LINK_PRODUCER && !(link_up && peer_up)) begin
+    if (!taken) begin
       set_state(producer, serial, LOST);
     end else if (!rst_n) begin
       set_state(producer, serial, DOOMED);
@@ -313,8 +328,11 @@ module wgr_tb_scoreboard
       fail($sformatf("%s was sent on the link twice", describe(flit)));
       return;
     end
-    if (!link_up) fail($sformatf("%s was sent on the link while d2d_link_up was low", describe(flit)));
+    if (!link_up_before) fail($sformatf("%s was sent on the link after a cycle with d2d_link_up low", describe(flit)));
     set_on_link(producer, serial);
+
+    // Sent as the link stops being active, so the other die may discard it
+    if (!(link_up && peer_up) && state[producer][serial] == EXPECTED) set_state(producer, serial, OPTIONAL);
     if (producer == capture_producer && 4 + int'(dest) == capture_target && capture_count < CAPTURE_DEPTH) begin
       capture_cycle[capture_count] = cycle;
       capture_count++;
@@ -376,6 +394,7 @@ module wgr_tb_scoreboard
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (armed) monitor();
+    link_up_before = link_up;
   end
 
   function automatic void monitor();
@@ -387,7 +406,7 @@ module wgr_tb_scoreboard
       settled_cycles = 0;
     end
     link_settled = settled_cycles >= SETTLE_CYCLES;
-    if (rx_credit && !link_up) fail_once("d2d_rx_credit is high while d2d_link_up is low", "");
+    if (rx_credit && !link_up_before) fail_once("d2d_rx_credit is high after a cycle with d2d_link_up low", "");
 
     // A delivery once offered stays until it is taken, a core reset aside
     cycles_out_of_reset = rst_n ? cycles_out_of_reset + 1 : 0;
@@ -407,15 +426,21 @@ module wgr_tb_scoreboard
         accept(engine, in_flit[engine], allowed_targets(engine, int'(flit_node(in_flit[engine]))));
       end
     end
-    if (rx_valid) begin
-      if (link_up && peer_up) in_count[4]++;
-      if (flit_producer(rx_flit) != LINK_PRODUCER || flit_serial(rx_flit) < next_serial[LINK_PRODUCER]) begin
+
+    // An arrival is judged two cycles later, with peer_up of its own cycle and link_up of that one
+    if (arrival_valid[1]) begin
+      if (flit_producer(arrival_flit[1]) != LINK_PRODUCER || flit_serial(arrival_flit[1]) < next_serial[LINK_PRODUCER]) begin
         fail("the link delivered a record out of the other die's order");
       end else begin
-        next_serial[LINK_PRODUCER] = flit_serial(rx_flit);
-        accept(LINK_PRODUCER, rx_flit, 8'd1 << rx_dest);
+        next_serial[LINK_PRODUCER] = flit_serial(arrival_flit[1]);
+        accept(LINK_PRODUCER, arrival_flit[1], 8'd1 << arrival_dest[1], arrival_peer_up[1] && link_up);
+        if (arrival_peer_up[1] && link_up) in_count[4]++;
       end
     end
+    arrival_valid   = {arrival_valid[0], rx_valid};
+    arrival_peer_up = {arrival_peer_up[0], peer_up};
+    arrival_dest    = {arrival_dest[0], rx_dest};
+    arrival_flit    = {arrival_flit[0], rx_flit};
 
     // Outputs
     for (int engine = 0; engine < 4; engine++) begin

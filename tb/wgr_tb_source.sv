@@ -14,6 +14,7 @@ module wgr_tb_source
   input  logic [3:0]       node_count,
   input  logic [7:0][7:0]  nodes,
   input  logic [31:0]      quota,
+  input  logic             sweep,
   output logic             valid,
   output logic [127:0]     flit,
   input  logic             ready,
@@ -50,7 +51,7 @@ module wgr_tb_source
     end else if (valid && ready || !valid) begin
       if (run && count < quota && draw % 100 >= 32'(gap_percent)) begin
         valid <= 1'b1;
-        flit  <= make_flit(PRODUCER, int'(count), nodes[pick % 32'(choices)]);
+        flit  <= make_flit(PRODUCER, int'(count), sweep ? 8'(count) : nodes[pick % 32'(choices)]);
       end else begin
         valid <= 1'b0;
       end
