@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 LEVELS  := wgr_slice wgr_xbar wgr_top
 THREADS ?= 4
 
-.PHONY: all ci test model signoff clean xcheck xcheck-bad designs
+.PHONY: all ci test model signoff clean xcheck xcheck-bad designs scan-bad
 
 all: ci
 
@@ -37,6 +37,20 @@ xcheck:
 # Must fail: a control register without its reset
 xcheck-bad:
 	python3 scripts/xcheck.py --out build/xcheck_bad --patch tests/cases/xcheck_down_count_no_reset.patch; \
+	test $$? -eq 1
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+scan-%:
+	python3 scripts/scan_shift.py $* build/flow/$*/4_5_timing.odb --out build/scan/$*
+
+# Must fail: one scan flop's enable tied low
+scan-bad:
+	mkdir -p build/scan/bad
+	SCAN_DB=build/flow/wgr_xbar/4_5_timing.odb SCAN_BROKEN_DB=build/scan/bad/broken.odb \
+	  openroad -python -no_init -no_splash -exit tests/cases/scan_break_enable.py
+	python3 scripts/scan_shift.py wgr_xbar build/scan/bad/broken.odb --out build/scan/bad/run; \
 	test $$? -eq 1
 
 clean:
