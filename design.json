@@ -66,7 +66,7 @@
     "data": [
       "tb/vectors"
     ],
-    "seconds": 22,
+    "seconds": 26,
     "plusargs": [
       "+test=workload",
       "+test=steer",

@@ -136,7 +136,7 @@ module wgr_apb_frontend (
   end
 
   // Read data, zero outside the last cycle of a read
-  assign read_enable = respond || apb_pready || !rst_q_n;
+  assign read_enable = respond || apb_pready || !rst_n;
 
   wgr_clock_gate u_read_gate (
     .clk         (pclk),
@@ -146,7 +146,7 @@ module wgr_apb_frontend (
   );
 
   always_ff @(posedge read_clk) begin
-    if (!rst_q_n || !complete || req_write) begin
+    if (!rst_n || !complete || req_write) begin
       apb_prdata <= '0;
     end else begin
       apb_prdata <= ack_rdata;

@@ -13,10 +13,6 @@ module wgr_tb;
   localparam int          CLEAR_CYCLES     = 256;
   localparam int          HOLD_NODE        = 40;
 
-  // A stream that restarts after a stall runs on buffered records first, and its bank's pops reach the
-  // engine after the crossbar and delivery stages, so the rate is checked from a little later
-  localparam int          STALL_SETTLE_CYCLES = 20;
-
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -166,8 +162,10 @@ module wgr_tb;
     );
   end
 
-  // Other die
+  // Other die, with extra credit pulses while the link is not active
   logic         peer_reset;
+  logic         peer_tx_credit;
+  logic         stray_credit;
   logic         peer_send_run;
   logic [6:0]   peer_send_gap;
   logic [3:0]   peer_targets;
@@ -187,7 +185,7 @@ module wgr_tb;
     .tx_valid           (d2d_tx_valid),
     .tx_dest            (d2d_tx_dest),
     .tx_flit            (d2d_tx_flit),
-    .tx_credit          (d2d_tx_credit),
+    .tx_credit          (peer_tx_credit),
     .rx_valid           (d2d_rx_valid),
     .rx_dest            (d2d_rx_dest),
     .rx_flit            (d2d_rx_flit),
@@ -208,6 +206,8 @@ module wgr_tb;
     .occupancy          (peer_occupancy),
     .errors             (peer_errors)
   );
+
+  assign d2d_tx_credit = peer_tx_credit || stray_credit;
 
   // APB master and scoreboard
   wgr_tb_apb u_apb (
@@ -318,6 +318,7 @@ module wgr_tb;
     sink_percent        = {4{7'd100}};
     sink_hold           = '0;
     peer_reset          = 1'b1;
+    stray_credit        = 1'b0;
     peer_send_run       = 1'b0;
     peer_send_gap       = '0;
     peer_targets        = 4'b0001;
@@ -727,6 +728,7 @@ module wgr_tb;
     span = int'(u_score.capture_cycle[STREAM_LENGTH - 1] - u_score.capture_cycle[0]) + 1;
     $display("stream from input %0d to target %0d: %0d records in %0d cycles, longest t[i+%0d] - t[i] = %0d",
              producer, target, STREAM_LENGTH, span, CROSSBAR_CREDITS, longest);
+    if (span != STREAM_LENGTH) fail($sformatf("the stream from input %0d to target %0d took %0d cycles", producer, target, span));
     u_score.capture(-1, -1);
     wait_delivered(1000, "a single stream");
   endtask
@@ -752,6 +754,7 @@ module wgr_tb;
     cycles(400);
     measure(2000);
     $display("FIGURE port_rate_pct %0d", lowest_rate());
+    expect_rates(ALL_PORTS, ALL_PORTS, "the sustained workload");
     finish_traffic("the sustained workload");
   endtask
 
@@ -922,14 +925,15 @@ module wgr_tb;
     int               gaps;
     start_router_with_roles();
 
-    // A stall that fills the bank's SRAM: while ingress keeps pushing, one record a cycle follows from
-    // shortly after the release, through the SRAM drain and the return to the bypass
+    // A stall that fills the bank's SRAM, after which one record a cycle follows while ingress keeps
+    // pushing, through the SRAM drain and the return to the bypass. The sink raises ready one edge after
+    // its hold ends.
     stream(0, 2, 0);
     cycles(200);
     sink_hold[2] = 1'b1;
     cycles(150);
     sink_hold[2] = 1'b0;
-    cycles(STALL_SETTLE_CYCLES);
+    cycles(1);
     gaps = 0;
     for (int index = 0; index < 400; index++) begin
       if (!(out_valid[2] && out_ready[2])) gaps++;
@@ -1034,13 +1038,18 @@ module wgr_tb;
   // Test: the die-to-die link
   // ==========================================================================
 
-  // The transmit credits in force change only while the link is down
+  // The transmit credits in force change only while the link is down, and credit pulses then are ignored
   task automatic cycle_peer(int length, int credits);
     peer_reset = 1'b1;
     for (int waited = 0; d2d_link_up && d2d_peer_up && waited < 100; waited++) cycles(1);
     tx_credit_limit = credits;
-    cycles(length);
-    peer_reset = 1'b0;
+    cycles(4);
+    for (int index = 0; index < length; index++) begin
+      stray_credit = index[0];
+      cycles(1);
+    end
+    stray_credit = 1'b0;
+    peer_reset   = 1'b0;
     wait_link();
   endtask
 
@@ -1132,8 +1141,8 @@ module wgr_tb;
     sink_hold[0] = 1'b0;
     cycles(300);
 
-    // Flits for the other die fill input 3, then the other die goes down: output 4 discards them and
-    // engine 3's local records flow at full rate
+    // Flits for the other die fill input 3, and then the other die goes down. Output 4 discards them, and
+    // engine 3's local records flow at full rate.
     u_score.set_steer(12, STEER_EITHER);
     peer_send_run   = 1'b0;
     source_run[2]   = 1'b0;
@@ -1157,8 +1166,8 @@ module wgr_tb;
     wait_link();
     cycles(300);
 
-    // A three-cycle reset of the other die while this die's receive FIFO is full: link_up stays low until
-    // the FIFO has drained, and each side's link signal falls and rises once
+    // A three-cycle reset of the other die while this die's receive FIFO is full. d2d_link_up stays low
+    // until the FIFO has drained, and each side's link signal falls and rises once.
     sink_hold[0] = 1'b1;
     cycles(150);
     link_counts_before();
@@ -1214,8 +1223,49 @@ module wgr_tb;
     end
   endtask
 
-  // Every entry of the cleared map homes its node on engine 0, so engines 1 to 3 send each node twice
-  // through a bank, the second record after the first has left it
+  // The engines send records of every node in turn
+  task automatic sweep_nodes(logic [3:0] engines, int records, int gap);
+    for (int engine = 0; engine < 4; engine++) begin
+      if (engines[engine]) begin
+        source_sweep[engine] = 1'b1;
+        source_gap[engine]   = 7'(gap);
+        source_quota[engine] = source_accepted[engine] + 32'(records);
+        source_run[engine]   = 1'b1;
+      end
+    end
+    for (int waited = 0; source_run != 4'd0 && waited < 3000; waited++) begin
+      for (int engine = 0; engine < 4; engine++) begin
+        if (source_accepted[engine] == source_quota[engine]) source_run[engine] = 1'b0;
+      end
+      cycles(1);
+    end
+    if (source_run != 4'd0) fail($sformatf("engines %04b could not send every node", source_run));
+    stop_traffic();
+    source_sweep = '0;
+    wait_delivered(2000, "a sweep of every node");
+  endtask
+
+  // Records of node 0 fill the banks for a stopped engine. Once it takes records again, its crossbar
+  // output serves each bank in turn with another input, so every record of the sweep waits in the last
+  // ingress stage, where a waiting record is checked against its node's registered full flag. The filler
+  // keeps the earlier record of each node away from the bank head, whose decrement would be forwarded
+  // to the check.
+  task automatic sweep_full_banks(logic [3:0] engines, int stopped);
+    sink_hold[stopped] = 1'b1;
+    for (int engine = 0; engine < 4; engine++) begin
+      if (engines[engine]) begin
+        stream(engine, 0, 0);
+        source_quota[engine] = source_accepted[engine] + 300;
+      end
+    end
+    cycles(300);
+    sink_hold[stopped] = 1'b0;
+    sweep_nodes(engines, 300, 0);
+  endtask
+
+  // Every entry of the cleared map homes its node on engine 0, so engines 1 to 3 reach a bank with
+  // every node. First each node twice, the second record after the first has left the bank, and then
+  // through full banks.
   task automatic sweep_cleared_map();
     logic [31:0] status;
     stop_traffic();
@@ -1225,18 +1275,9 @@ module wgr_tb;
     end
     u_score.remap_begin(255, 10);
     u_score.remap_end(255);
-    for (int engine = 1; engine < 4; engine++) begin
-      source_sweep[engine] = 1'b1;
-      source_gap[engine]   = 7'd67;
-      source_quota[engine] = source_accepted[engine] + 513;
-      source_run[engine]   = 1'b1;
-    end
     enable_routing();
-    for (int waited = 0; source_accepted[3:1] != source_quota[3:1] && waited < 4000; waited++) cycles(1);
-    if (source_accepted[3:1] != source_quota[3:1]) fail("engines 1 to 3 could not send every node of the cleared map");
-    stop_traffic();
-    source_sweep = '0;
-    wait_delivered(2000, "the sweep of the cleared node map");
+    sweep_nodes(4'b1110, 513, 67);
+    sweep_full_banks(4'b1110, 0);
     for (int node = 0; node < 256; node++) begin
       u_score.remap_begin(node, node);
       u_score.remap_end(node);
@@ -1332,6 +1373,15 @@ module wgr_tb;
     cycles(300);
     expect_link_counts(1, "a three-cycle core reset");
     finish_traffic("the core resets");
+
+    // Slice 0 reaches a bank with every node once its own map homes them all on engine 1
+    for (int node = 0; node < 256; node++) begin
+      write_register(node_slice_address(0, node), 32'd1);
+      u_score.set_route(0, node, 1);
+    end
+    sweep_nodes(4'b0001, 513, 0);
+    peer_stream(4'b0010, 0);
+    sweep_full_banks(4'b0001, 1);
   endtask
 
   // ==========================================================================

@@ -196,7 +196,7 @@ module wgr_tb_peer
         end
       end
 
-      // Receive stages: a record needs the router's link_up in its own cycle and this die's two later
+      // A record is taken when the router's link_up is high in its own cycle and this die's two cycles later
       receive_first  <= router_up ? arrival : '0;
       receive_second <= receive_first;
       count = int'(occupancy);
