@@ -14,6 +14,7 @@ all: ci
 # Flow and models
 # ----------------------------------------------------------------------------
 -include flow/flow.mk
+-include flow/backend.mk
 -include model/murphi/model.mk
 
 # ----------------------------------------------------------------------------

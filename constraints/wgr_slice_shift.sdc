@@ -1,0 +1,11 @@
+# ============================================================================
+# wgr_slice_shift.sdc  --  engine slice constraints, scan shift mode
+# ============================================================================
+
+set sdc_mode shift
+
+# Scan shift holds both scan controls high.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+source constraints/wgr_slice.sdc

@@ -1,0 +1,77 @@
+# ============================================================================
+# wgr_xbar.sdc  --  crossbar timing constraints
+# ============================================================================
+
+source constraints/budgets_v1.tcl
+source /opt/signoff/sdc.tcl
+
+# The flow reads this file alone, with the scan controls free. The sign-off
+# mode files set sdc_mode and the case analysis before sourcing it.
+if {![info exists sdc_mode]} {
+  set sdc_mode flow
+}
+
+# ----------------------------------------------------------------------------
+# Core clock
+# ----------------------------------------------------------------------------
+set period $core_period
+if {$sdc_mode eq "shift"} {
+  set period $shift_period
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold  $hold_uncertainty  [get_clocks clk]
+
+# Derates
+set_timing_derate -early $derate_early -cell_delay
+set_timing_derate -late  $derate_late  -cell_delay
+set_timing_derate -early $derate_early -net_delay
+set_timing_derate -late  $derate_late  -net_delay
+
+# Drivers and loads
+# Timing views are written without a driver on the clock port, because
+# write_timing_model would count its delay into every arc.
+set driven_inputs [all_inputs]
+if {[info exists writing_views]} {
+  set driven_inputs [delete_from_list [all_inputs] [get_ports clk]]
+}
+set_driving_cell -lib_cell $port_driver -pin Y $driven_inputs
+set_load $port_load [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# ----------------------------------------------------------------------------
+# Port flits and credits
+# ----------------------------------------------------------------------------
+set port_inputs  [get_ports {p*_in_valid p*_in_dest[*] p*_in_peer[*] p*_in_flit[*] p*_out_credit}]
+set port_outputs [get_ports {p*_in_credit p*_out_valid p*_out_peer[*] p*_out_flit[*]}]
+
+set_input_delay  -max $crossbar_input_delay  {*}$outside $port_inputs
+set_input_delay  -min 0                      {*}$outside $port_inputs
+set_output_delay -max $crossbar_output_delay {*}$outside $port_outputs
+set_output_delay -min 0                      {*}$outside $port_outputs
+
+# ----------------------------------------------------------------------------
+# Link control, status, reset and scan
+# ----------------------------------------------------------------------------
+set control_inputs  [get_ports {rst_n p4_link_up p4_credit_init[*] scan_en scan_mode scan_in[*]}]
+set control_outputs [get_ports {idle scan_out[*]}]
+
+set_input_delay  -max $crossbar_control_delay {*}$outside $control_inputs
+set_input_delay  -min 0                       {*}$outside $control_inputs
+set_output_delay -max $crossbar_control_delay {*}$outside $control_outputs
+set_output_delay -min 0                       {*}$outside $control_outputs
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# scan_en changes only in scan shift, where every clock runs at 10 ns, and
+# is held low in functional operation. The flow alone, with one 943 ps clock
+# and the scan controls free, times its paths over the shift period; the
+# sign-off modes hold scan_en by case analysis instead.
+if {$sdc_mode eq "flow"} {
+  set setup_cycles [expr {$shift_period / $core_period}]
+  set hold_cycles  [expr {$setup_cycles - 1}]
+  set_multicycle_path -setup $setup_cycles -from [get_ports scan_en]
+  set_multicycle_path -hold  $hold_cycles  -from [get_ports scan_en]
+}

@@ -1,0 +1,11 @@
+# ============================================================================
+# wgr_xbar_func.sdc  --  crossbar constraints, functional mode
+# ============================================================================
+
+set sdc_mode func
+
+# Scan is off in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+source constraints/wgr_xbar.sdc

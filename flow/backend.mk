@@ -1,0 +1,118 @@
+# ============================================================================
+# backend.mk  --  clock tree, routing and finishing of partitions
+# ============================================================================
+
+BACKEND_LEVELS := wgr_slice wgr_xbar
+
+# ----------------------------------------------------------------------------
+# Settings by stage
+# ----------------------------------------------------------------------------
+# A level's own .mk file may set any of these first.
+define backend_settings
+# Clock tree
+$(1).CTS_BUFFER_SIZES     ?= 4 8 12
+$(1).CTS_CLUSTER_SIZE     ?= 20
+$(1).CTS_CLUSTER_DIAMETER ?= 50
+$(1).CTS_SETUP_MARGIN     ?= 10
+$(1).CTS_HOLD_MARGIN      ?= 5
+
+# Routing
+$(1).ROUTE_ADJUSTMENTS    ?= M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2
+$(1).ROUTE_SETUP_MARGIN   ?= 10
+$(1).ROUTE_HOLD_MARGIN    ?= 5
+$(1).ROUTE_THREADS        ?= 4
+
+# Finishing
+$(1).PICTURE_WIDTH        ?= 800
+endef
+$(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_settings,$(level))))
+
+CTS_SETTINGS    := $(LIBRARY_SETTINGS) CTS_BUFFER_SIZES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+                   CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+ROUTE_SETTINGS  := $(LIBRARY_SETTINGS) ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN \
+                   ROUTE_THREADS
+FINISH_SETTINGS := $(LIBRARY_SETTINGS) PICTURE_WIDTH
+ALL_SETTINGS    += CTS_BUFFER_SIZES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_SETUP_MARGIN \
+                   CTS_HOLD_MARGIN ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN \
+                   ROUTE_THREADS PICTURE_WIDTH
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# Clock tree, repair against propagated clocks
+$(FLOW_DIR)/%/5_1_cts.stamp: $(FLOW_DIR)/%/4_5_timing.odb FORCE
+	$(call stamp,$*,$(FLOW_DIR)/$*/4_5_timing.odb flow/cts.tcl $(call timing_files,$*),$(CTS_SETTINGS))
+
+$(FLOW_DIR)/%/5_1_cts.odb: $(FLOW_DIR)/%/5_1_cts.stamp
+	$(call run,$*,5_1_cts,$(OPENROAD) flow/cts.tcl)
+
+# Global route and repair
+$(FLOW_DIR)/%/5_2_global_route.stamp: $(FLOW_DIR)/%/5_1_cts.odb FORCE
+	$(call stamp,$*,$(FLOW_DIR)/$*/5_1_cts.odb flow/global_route.tcl $(call timing_files,$*),$(ROUTE_SETTINGS))
+
+$(FLOW_DIR)/%/5_2_global_route.odb: $(FLOW_DIR)/%/5_2_global_route.stamp
+	$(call run,$*,5_2_global_route,$(OPENROAD) flow/global_route.tcl)
+
+# Decap cells and detailed route
+$(FLOW_DIR)/%/5_3_detail_route.stamp: $(FLOW_DIR)/%/5_2_global_route.odb FORCE
+	$(call stamp,$*,$(FLOW_DIR)/$*/5_2_global_route.odb flow/detail_route.tcl $(call timing_files,$*),$(ROUTE_SETTINGS))
+
+$(FLOW_DIR)/%/5_3_detail_route.odb: $(FLOW_DIR)/%/5_3_detail_route.stamp
+	$(call run,$*,5_3_detail_route,$(OPENROAD) flow/detail_route.tcl)
+
+# Fill, final database, netlist and parasitics
+$(FLOW_DIR)/%/6_final.stamp: $(FLOW_DIR)/%/5_3_detail_route.odb FORCE
+	$(call stamp,$*,$(FLOW_DIR)/$*/5_3_detail_route.odb flow/finish.tcl $(call timing_files,$*),$(FINISH_SETTINGS))
+
+$(FLOW_DIR)/%/6_final.odb: $(FLOW_DIR)/%/6_final.stamp
+	$(call run,$*,6_final,env FINISH_STEP=final $(OPENROAD) flow/finish.tcl)
+
+$(FLOW_DIR)/%/6_final.def $(FLOW_DIR)/%/6_final.v $(FLOW_DIR)/%/6_final.spef $(FLOW_DIR)/%/6_final.sdc: \
+  $(FLOW_DIR)/%/6_final.odb
+	@test -f $@
+
+# GDS and picture
+$(FLOW_DIR)/%/6_final.gds: $(FLOW_DIR)/%/6_final.odb
+	$(call run,$*,6_gds,env FINISH_STEP=gds $(OPENROAD) flow/finish.tcl)
+
+$(FLOW_DIR)/%/6_final.png: $(FLOW_DIR)/%/6_final.gds
+	@test -f $@
+
+# Hand-off views, one corner a session
+define view_rules
+$(FLOW_DIR)/$(1)/views/$(1).lef: $(FLOW_DIR)/$(1)/6_final.odb
+	$$(call run,$(1),6_views_slow,env FINISH_STEP=views VIEW_CORNER=slow $$(OPENROAD) flow/finish.tcl)
+	$$(call run,$(1),6_views_fast,env FINISH_STEP=views VIEW_CORNER=fast $$(OPENROAD) flow/finish.tcl)
+
+$(FLOW_DIR)/$(1)/views/$(1)_slow.lib $(FLOW_DIR)/$(1)/views/$(1)_fast.lib: $(FLOW_DIR)/$(1)/views/$(1).lef
+	@test -f $$@
+endef
+$(foreach level,$(BACKEND_LEVELS),$(eval $(call view_rules,$(level))))
+
+.SECONDARY: $(foreach level,$(BACKEND_LEVELS),$(addprefix $(FLOW_DIR)/$(level)/, \
+  5_1_cts.stamp 5_1_cts.odb 5_2_global_route.stamp 5_2_global_route.odb 5_3_detail_route.stamp \
+  5_3_detail_route.odb 6_final.stamp 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc \
+  6_final.gds 6_final.png views/$(level).lef views/$(level)_slow.lib views/$(level)_fast.lib))
+
+# ----------------------------------------------------------------------------
+# Targets by level
+# ----------------------------------------------------------------------------
+cts-%: $(FLOW_DIR)/%/5_1_cts.odb
+	@cat $(FLOW_DIR)/$*/reports/5_1_cts_summary.txt
+
+global-route-%: $(FLOW_DIR)/%/5_2_global_route.odb
+	@cat $(FLOW_DIR)/$*/reports/5_2_global_route_summary.txt
+
+route-%: $(FLOW_DIR)/%/5_3_detail_route.odb
+	@cat $(FLOW_DIR)/$*/reports/5_3_detail_route_summary.txt
+
+final-%: $(FLOW_DIR)/%/6_final.odb
+	@cat $(FLOW_DIR)/$*/reports/6_final_summary.txt
+
+gds-%: $(FLOW_DIR)/%/6_final.gds ;
+
+views-%: $(FLOW_DIR)/%/views/$$*.lef ;
+
+# Netlist, parasitics, constraints, layout and views for integration
+handoff-%: $(addprefix $(FLOW_DIR)/%/,6_final.v 6_final.spef 6_final.sdc 6_final.gds) \
+           $(FLOW_DIR)/%/views/$$*.lef ;

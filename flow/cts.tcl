@@ -1,0 +1,158 @@
+# ============================================================================
+# cts.tcl  --  clock tree and repair against propagated clocks
+# ============================================================================
+
+source flow/platform.tcl
+
+open_stage 4_5_timing.odb
+
+set block  [ord::get_db_block]
+set vt_tag [string map {VT ""} [lindex $::env(VT) 0]]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# The tree builder gives macros a tree of their own, which clocked SRAMs
+# well ahead of their flops and cost hold buffers at every SRAM input. The
+# SRAM clock pins are taken off before the tree and hung on its nearest
+# register leaf after it.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock==1"] {
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    lappend sram_pins $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+puts "cts: [expr {[llength $sram_pins] / 2}] SRAM clock pins held off the tree"
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+repair_clock_inverters
+
+set cts_buffers {}
+foreach size $::env(CTS_BUFFER_SIZES) {
+  lappend cts_buffers BUFx${size}_ASAP7_75t_$vt_tag
+}
+
+# The tree builder hangs clock gates on its macro tree, which it clusters
+# by fours over 176 um by default; at the slice's 541 gates that took the
+# flops to 660 ps of insertion at SS. Gates are clustered as flops are.
+clock_tree_synthesis \
+  -buf_list                      $cts_buffers \
+  -root_buf                      [lindex $cts_buffers end] \
+  -sink_clustering_enable \
+  -sink_clustering_size          $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter  $::env(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size         $::env(CTS_CLUSTER_SIZE) \
+  -macro_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -repair_clock_nets
+
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins onto the tree
+# ----------------------------------------------------------------------------
+# Each pin joins the leaf net, below its former net, whose buffer stands
+# nearest and which clocks flops directly, so the SRAM is clocked with the
+# flops around it. The walk passes through buffers and inverters (cells
+# with one input: tree, delay and dummy-load buffers), and stops at clock
+# gates, which are no flops.
+foreach {iterm root_net} $sram_pins {
+  set pin_box   [$iterm getBBox]
+  set pin_x     [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y     [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best_net  $root_net
+  set best_dist inf
+  set pending   [list $root_net]
+  while {[llength $pending] > 0} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set leaf    0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set load_inst [$load getInst]
+      set inputs    0
+      set outputs   {}
+      foreach term [$load_inst getITerms] {
+        if {[$term isInputSignal]} {
+          incr inputs
+        } elseif {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          lappend outputs [$term getNet]
+        }
+      }
+      if {$inputs == 1} {
+        lappend pending {*}$outputs
+      } elseif {![string match ICG* [[$load_inst getMaster] getName]]} {
+        set leaf 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {!$leaf || $driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set dist [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+    if {$dist < $best_dist} {
+      set best_dist $dist
+      set best_net  $net
+    }
+  }
+  $iterm connect $best_net
+  puts [format "cts: %s on %s, buffer %.1f um away" [$iterm getName] [$best_net getName] \
+          [ord::dbu_to_microns [expr {$best_dist eq "inf" ? 0 : $best_dist}]]]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints against the built tree
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival, which the SDC takes from
+# the tree once this flag is set.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+report_clock_skew -setup -digits 1
+report_clock_skew -hold  -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold  -hold_margin  $::env(CTS_HOLD_MARGIN) \
+  -setup_margin $::env(CTS_SETUP_MARGIN)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $level_dir/5_1_cts.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+set report_dir $level_dir/reports
+file mkdir $report_dir
+
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $report_dir/5_1_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/5_1_cts_hold.rpt
+report_clock_skew -setup -digits 1 > $report_dir/5_1_cts_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_1_cts_electrical.rpt
+
+set summary [open $report_dir/5_1_cts_summary.txt w]
+puts $summary [format "setup_wns_ps     %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $summary [format "setup_tns_ps     %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary [format "hold_wns_ps      %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $summary [format "hold_tns_ps      %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+close $summary
+puts [exec cat $report_dir/5_1_cts_summary.txt]

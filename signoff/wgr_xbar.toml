@@ -1,0 +1,34 @@
+# Crawfish-WGR crossbar: sign-off configuration
+include = "signoff/wgr_xbar.limits.toml"
+design = "designs/wgr_xbar.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wgr_xbar_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wgr_xbar_shift.sdc"]
+
+# Port budgets, version 1: every port at least the lowest, named ones more
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "p*_in_*"
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "p*_out_*"
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.360]
+
+[files]
+synth = "build/flow/wgr_xbar/1_synth.v"
+odb = "build/flow/wgr_xbar/6_final.odb"
+gds = "build/flow/wgr_xbar/6_final.gds"
