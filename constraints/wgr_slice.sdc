@@ -85,7 +85,10 @@ set_output_delay -min 0                    {*}$outside $control_outputs
 # scan_en changes only in scan shift, where every clock runs at 10 ns, and
 # is held low in functional operation. The flow alone, with one 943 ps clock
 # and the scan controls free, times its paths over the shift period; the
-# sign-off modes hold scan_en by case analysis instead.
+# sign-off modes hold scan_en by case analysis instead. Proof that this is
+# no looser than sign-off: in func scan_en is constant 0, so it starts no
+# path, and in shift a scan_en path has one 10 ns period, at least the
+# multicycle's whole number of 943 ps periods.
 if {$sdc_mode eq "flow"} {
   set setup_cycles [expr {$shift_period / $core_period}]
   set hold_cycles  [expr {$setup_cycles - 1}]

@@ -177,12 +177,14 @@ def stitch(block, flops, numbers, head_block):
     for position, number in enumerate(numbers):
         members = flops[position * len(flops) // count:(position + 1) * len(flops) // count]
 
-        # Once pins are placed, a chain ends at its flop nearest its scan output.
+        # Once pins are placed, the chain is rotated to end at its flop nearest
+        # its scan output. The one long hop then falls between two flops,
+        # which have a whole cycle, and not on the output's budget.
         tail = block.findBTerm(f"scan_out[{number}]")
         if members and tail.getBPins():
             end = (tail.getBBox().xCenter(), tail.getBBox().yCenter())
-            if distance(members[0], end) < distance(members[-1], end):
-                members = members[::-1]
+            nearest = min(range(len(members)), key=lambda index: distance(members[index], end))
+            members = members[nearest + 1:] + members[:nearest + 1]
 
         if head_block:
             head = block.findInst(head_block).findITerm(f"scan_out[{number}]")
