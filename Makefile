@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 LEVELS  := wgr_slice wgr_xbar wgr_top
 THREADS ?= 4
 
-.PHONY: all ci test model signoff clean xcheck xcheck-bad designs scan-bad
+.PHONY: all ci test model signoff clean xcheck xcheck-bad designs scan-shift-bad
 
 all: ci
 
@@ -43,15 +43,15 @@ xcheck-bad:
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
-scan-%:
+scan-shift-%:
 	python3 scripts/scan_shift.py $* build/flow/$*/4_5_timing.odb --out build/scan/$*
 
 # Must fail: one scan flop's enable tied low
-scan-bad:
+scan-shift-bad:
 	mkdir -p build/scan/bad
-	SCAN_DB=build/flow/wgr_xbar/4_5_timing.odb SCAN_BROKEN_DB=build/scan/bad/broken.odb \
+	SCAN_DB=build/flow/wgr_slice/4_5_timing.odb SCAN_BROKEN_DB=build/scan/bad/broken.odb \
 	  openroad -python -no_init -no_splash -exit tests/cases/scan_break_enable.py
-	python3 scripts/scan_shift.py wgr_xbar build/scan/bad/broken.odb --out build/scan/bad/run; \
+	python3 scripts/scan_shift.py wgr_slice build/scan/bad/broken.odb --out build/scan/bad/run; \
 	test $$? -eq 1
 
 clean:

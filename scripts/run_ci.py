@@ -42,50 +42,61 @@ def signoff_open_or_partial(code, text):
     return code == 0 and signoff_verdict(text) in ("PASS", "OPEN", "PARTIAL")
 
 
-def expect_failure(code, _text):
-    return code != 0
-
-
-# Steps in order; each group runs side by side
-GROUPS = [
+# Lanes run side by side; the steps of one lane run in order
+LANES = [
     [
         ("model", "python3 -m pytest -q tests", exit_zero),
         ("model_vectors", "python3 model/wgr_model.py --check", exit_zero),
-    ] + [
-        (f"function_{level}",
-         f"signoff run signoff/{level}.toml --only {FUNCTION_CHECKS} -j 4 "
-         f"--out build/ci/signoff_{level}",
-         signoff_open_or_partial)
-        for level in LEVELS
+        ("design_files", "python3 scripts/write_designs.py --check", exit_zero),
+        ("function_wgr_top",
+         "signoff run signoff/wgr_top.toml --only lock,design,bench,mutants -j 6 "
+         "--out build/ci/signoff_wgr_top", signoff_open_or_partial),
     ],
     [
-        ("place_wgr_slice", "make place-wgr_slice THREADS=8", exit_zero),
+        ("function_wgr_slice",
+         "signoff run signoff/wgr_slice.toml --only lock,design,bench -j 2 "
+         "--out build/ci/signoff_wgr_slice", signoff_open_or_partial),
+        ("function_wgr_xbar",
+         "signoff run signoff/wgr_xbar.toml --only lock,design,bench -j 2 "
+         "--out build/ci/signoff_wgr_xbar", signoff_open_or_partial),
+        ("xcheck", "make xcheck", exit_zero),
+        ("xcheck_bad_input", "make xcheck-bad", exit_zero),
         ("synth_wgr_xbar", "make synth-wgr_xbar", exit_zero),
-        ("synth_wgr_top", "make synth-wgr_top", exit_zero),
-    ],
-    [
-        ("floorplan_wgr_slice", "make check-floorplan-wgr_slice", exit_zero),
-        ("floorplan_bad_input", "make check-floorplan-bad", expect_failure),
-        ("early_wgr_slice",
-         "signoff run signoff/wgr_slice.toml --early build/wgr_slice/3_place.odb "
-         "--out build/ci/early_wgr_slice", signoff_open_or_partial),
         ("early_wgr_xbar",
-         "signoff run signoff/wgr_xbar.toml --early build/wgr_xbar/1_synth.v "
+         "signoff run signoff/wgr_xbar.toml --early build/flow/wgr_xbar/1_synth.v "
          "--out build/ci/early_wgr_xbar", signoff_open_or_partial),
+        ("synth_wgr_top", "make synth-wgr_top", exit_zero),
         ("early_wgr_top",
-         "signoff run signoff/wgr_top.toml --early build/wgr_top/1_synth.v "
+         "signoff run signoff/wgr_top.toml --early build/flow/wgr_top/1_synth.v "
          "--out build/ci/early_wgr_top", signoff_open_or_partial),
     ],
+    [
+        ("place_wgr_slice", "make place-wgr_slice THREADS=4", exit_zero),
+        ("floorplan_wgr_slice", "make check-floorplan-wgr_slice", exit_zero),
+        ("floorplan_bad_input", "make test-check-floorplan", exit_zero),
+        ("scan_shift_wgr_slice", "make scan-shift-wgr_slice", exit_zero),
+        ("scan_shift_bad_input", "make scan-shift-bad", exit_zero),
+        ("early_wgr_slice",
+         "signoff run signoff/wgr_slice.toml --early build/flow/wgr_slice/4_5_timing.odb "
+         "--out build/ci/early_wgr_slice", signoff_open_or_partial),
+    ],
 ]
+
+
+def run_lane(lane):
+    results = []
+    for step in lane:
+        results.append(run_step(step))
+    return results
 
 
 def main():
     LOGS.mkdir(parents=True, exist_ok=True)
     passed = 0
     failed = 0
-    for group in GROUPS:
-        with concurrent.futures.ThreadPoolExecutor(max_workers=len(group)) as pool:
-            for name, ok, seconds, text in pool.map(run_step, group):
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(LANES)) as pool:
+        for results in pool.map(run_lane, LANES):
+            for name, ok, seconds, text in results:
                 verdict = "PASS" if ok else "FAIL"
                 print(f"{verdict}  {name:24s} {seconds:7.1f} s", flush=True)
                 if ok:
