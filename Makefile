@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 LEVELS  := wgr_slice wgr_xbar wgr_top
 THREADS ?= 4
 
-.PHONY: all ci test model signoff clean xcheck xcheck-bad designs scan-shift-bad
+.PHONY: all ci test model signoff clean xcheck xcheck-bad designs scan-shift-bad picture
 
 all: ci
 
@@ -53,6 +53,18 @@ scan-shift-bad:
 	  openroad -python -no_init -no_splash -exit tests/cases/scan_break_enable.py
 	python3 scripts/scan_shift.py wgr_slice build/scan/bad/broken.odb --out build/scan/bad/run; \
 	test $$? -eq 1
+
+# ----------------------------------------------------------------------------
+# Layout picture of the documents
+# ----------------------------------------------------------------------------
+doc/images/wgr_top_placed.png: build/flow/wgr_top/4_5_timing.odb build/flow/wgr_slice/4_5_timing.odb \
+                               build/flow/wgr_xbar/4_5_timing.odb scripts/placement_dump.py scripts/placement_picture.py
+	mkdir -p build/picture
+	openroad -python -no_init -no_splash -exit scripts/placement_dump.py $< build/picture/top.boxes \
+	  wgr_slice=build/flow/wgr_slice/4_5_timing.odb wgr_xbar=build/flow/wgr_xbar/4_5_timing.odb
+	klayout -zz -r scripts/placement_picture.py -rd boxes=build/picture/top.boxes -rd out=$@ -rd width=720
+
+picture: doc/images/wgr_top_placed.png
 
 clean:
 	rm -rf build/*

@@ -1045,23 +1045,29 @@ is at least 2,394 um². The crossbar depth is then set to 5 or 6, whichever
 brings the total nearer 105,000 cells. The in-flight counter array is
 synthesized first, because it is the largest unit of the slice.
 
-The table below is filled from the first synthesis. It is the only place in
-this specification that holds figures still to be measured.
+The table below gives the plan against the first synthesis (run 01 of the run
+records) and the outlines that the flow derived from it. The flow sizes each
+partition from its standard-cell area after the scan swap, which is larger
+than the synthesized area because every flop becomes a scan flop.
 
-===============================  ================  =================
-Quantity                         Plan              First synthesis
-===============================  ================  =================
-Slice cells                      18,000            to be measured
-Slice standard-cell area A_s     2,974 um²         to be measured
-Slice outline W_s x H_s          182 x 91 um       to be measured
-Crossbar depth                   5                 to be measured
-Crossbar cells                   24,000            to be measured
-Crossbar standard-cell area A_x  3,328 um²         to be measured
-Crossbar side S_x                80 um             to be measured
-Top cells                        9,000             to be measured
-Die                              392 x 302 um      to be measured
-Total cells                      105,000           to be measured
-===============================  ================  =================
+================================  ================  ==========================
+Quantity                          Plan              First synthesis
+================================  ================  ==========================
+Slice cells                       18,000            23,854
+Slice standard-cell area A_s      2,974 um²         4,101 um² (4,617 scanned)
+Slice outline W_s x H_s           182 x 91 um       203.04 x 101.52 um
+Crossbar depth                    5                 5
+Crossbar cells                    24,000            10,823
+Crossbar standard-cell area A_x   3,328 um²         1,990 um²
+Crossbar side S_x                 80 um             69.12 um
+Top cells                         9,000             6,233
+Die                               392 x 302 um      434.16 x 313.20 um
+Total cells                       105,000           112,472
+================================  ================  ==========================
+
+Depth 5 is kept, because depth 6 adds about 2,300 crossbar cells and moves the
+total further from 105,000. The slice is 33% above its estimate and the
+crossbar 55% below, so the die is about 11% wider and 4% taller than planned.
 
 
 15 Power and IR drop

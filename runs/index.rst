@@ -1,0 +1,25 @@
+====
+Runs
+====
+
+The table lists every run that decided something, newest last. Figures are at
+SS with 5% OCV; WNS and TNS are setup slack, hold the worst hold slack, in ps.
+A dash marks a figure that the stage does not give.
+
+======  =============================  ==========  ========  =======  =====  ========  =====  =========================
+Run     Level                          Stage       WNS       TNS      Hold   Overflow  DRC    Area (cells, um2)
+======  =============================  ==========  ========  =======  =====  ========  =====  =========================
+01      all, first synthesis           synthesis   -         -        -      -         -      112,472 cells
+02      bank pipeline model            model       -         -        -      -         -      -
+03      credit and link model          model       -         -        -      -         -      -
+04      ``wgr_slice``                  placement   -18.8     -18.8    0.1    -         -      29,330 cells, 11,342 um2
+04      ``wgr_xbar``                   placement   19.2      0.0      3.6    -         -      13,277 cells, 2,523 um2
+04      ``wgr_top``                    placement   -14.3     -29.1    5.7    -         -      9,421 cells (own)
+======  =============================  ==========  ========  =======  =====  ========  =====  =========================
+
+Records:
+
+- `01 First synthesis and the size plan <01_first_synthesis.rst>`_
+- `02 Egress bank head depth after a stall <02_bank_head_depth.rst>`_
+- `03 D2D link-down hold time <03_link_down_hold.rst>`_
+- `04 Every level through placement <04_placement.rst>`_
