@@ -2,6 +2,23 @@
 include = "signoff/wgr_top.limits.toml"
 design  = "design.json"
 
+[[mode]]
+name = "func"
+sdc  = ["constraints/wgr_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wgr_top_shift.sdc"]
+
+# Scan ports and every port's driver and load; the interface budgets are the
+# specification's, in the included limits
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.424]
+output_ns = [0.0, 0.424]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
 [[macro]]
 name = "fakeram_256x128"
 
@@ -13,3 +30,10 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement and the clock gates' test enables follow scan_en"
+
+# Hardened partitions; their views come from the partitions' own runs
+[[macro]]
+name = "wgr_slice"
+
+[[macro]]
+name = "wgr_xbar"

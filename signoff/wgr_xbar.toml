@@ -10,6 +10,13 @@ sdc = ["constraints/wgr_xbar_func.sdc"]
 name = "shift"
 sdc = ["constraints/wgr_xbar_shift.sdc"]
 
+# The slices' SRAMs, which the top-level bench simulates around the crossbar
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
 # Port budgets, version 1: every port at least the lowest, named ones more
 [[timing.port]]
 name = "*"
