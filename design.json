@@ -66,12 +66,13 @@
     "data": [
       "tb/vectors"
     ],
-    "seconds": 26,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=steer",
       "+test=ordered",
       "+test=stall",
+      "+test=counters",
       "+test=link",
       "+test=core_reset",
       "+test=apb",
@@ -83,7 +84,9 @@
   "model": "model/wgr_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "wgr_slice",
+    "wgr_xbar"
   ],
   "platform": "asap7",
   "flow": {

@@ -54,12 +54,13 @@
     "data": [
       "tb/vectors"
     ],
-    "seconds": 26,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=steer",
       "+test=ordered",
       "+test=stall",
+      "+test=counters",
       "+test=link",
       "+test=core_reset",
       "+test=apb",

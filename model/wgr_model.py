@@ -220,6 +220,78 @@ def steer_lines(generator, words):
 
 
 # ----------------------------------------------------------------------------
+# In-flight counters and pressure sums with every bank held
+# ----------------------------------------------------------------------------
+
+# Node slot k of engine home h lies in group 4k + h, so the sixteen engine
+# nodes cover every group of the counter read mux once and every low index
+# once. The four nodes of the other die share groups 0, 5, 10 and 15 with
+# engine nodes.
+COUNTER_ENGINE_LOWS = (3, 12, 4, 9, 0, 14, 6, 10, 15, 1, 5, 11, 13, 7, 2, 8)
+COUNTER_DIE_NODES   = (9, 86, 171, 244)
+
+# Counts per node slot, one set for even banks and one for odd banks. The
+# first phase fills every bank to 255, and each slice's counts set every bit
+# from 0 to 7. The second fills every bank to 258, which sets bit 8 of every
+# occupancy and of one count per bank, and saturates the sum for the other
+# die.
+COUNTER_PHASES = (
+    ((143, 47, 63, 2), (207, 31, 15, 2)),
+    ((257, 1, 0, 0), (257, 1, 0, 0)),
+)
+
+
+def counter_nodes():
+    """(node, entry) of each home: four per engine, then one per engine of the other die."""
+    homes = []
+    for home in range(ENGINES):
+        nodes = [16 * (4 * slot + home) + COUNTER_ENGINE_LOWS[4 * slot + home] for slot in range(4)]
+        homes.append([(node, encode_entry(home, True, 0)) for node in nodes])
+    homes.append([(node, encode_entry(ENGINES + peer, True, 0)) for peer, node in enumerate(COUNTER_DIE_NODES)])
+    return homes
+
+
+def counter_records(counts):
+    """Per slice, (node, target, count) with the filler of bank 1 first, and the bank occupancies."""
+    homes = counter_nodes()
+    records = []
+    occupancy = [[0] * BANKS for _ in range(ENGINES)]
+    for slice_id in range(ENGINES):
+        queued = []
+        for bank in (1, 2, 3, 0):
+            home = D2D if bank == 0 else (slice_id + bank) % ENGINES
+            for slot, (node, word) in enumerate(homes[home]):
+                count = counts[bank % 2][(slot + slice_id + 3 * bank) % 4]
+                if count:
+                    queued.append((node, home_route(slice_id, word).target, count))
+                    occupancy[slice_id][bank] += count
+
+        # The largest count of bank 1 goes first, to fill the path past the stopped engine
+        bank_one = [record for record in queued if record[1] == (slice_id + 1) % ENGINES]
+        filler = max(bank_one, key=lambda record: record[2])
+        queued.remove(filler)
+        queued.insert(0, filler)
+        records.append(queued)
+    return records, occupancy
+
+
+def counter_lines():
+    lines = [2 << 60 | node << 32 | word for nodes in counter_nodes() for node, word in nodes]
+    for counts in COUNTER_PHASES:
+        lines.append(1 << 60)
+        records, occupancy = counter_records(counts)
+        for slice_id, queued in enumerate(records):
+            for node, target, count in queued:
+                lines.append(3 << 60 | slice_id << 56 | count << 16 | node << 8 | target)
+        packed = 0
+        for index, value in enumerate(aggregate_pressure(occupancy, True)):
+            packed |= value << (10 * index)
+        lines.append(4 << 60 | packed)
+    lines.append(0)
+    return lines
+
+
+# ----------------------------------------------------------------------------
 # Vector files
 # ----------------------------------------------------------------------------
 
@@ -232,7 +304,9 @@ def vector_files():
     routes += [f"{route_code(slice_id, word):01x}" for slice_id in range(ENGINES) for word in words]
     steering = [header, "// kind 1 phase, 2 record, 3 pressure check, 4 in-flight check, 0 end"]
     steering += [f"{line:016x}" for line in steer_lines(generator, words)]
-    return {"node_map.hex": node_map, "route.hex": routes, "steer.hex": steering}
+    counters = [header, "// kind 2 node map entry, 1 phase, 3 records of one slice (its filler first), 4 pressure check, 0 end"]
+    counters += [f"{line:016x}" for line in counter_lines()]
+    return {"node_map.hex": node_map, "route.hex": routes, "steer.hex": steering, "counters.hex": counters}
 
 
 def write_vectors():

@@ -45,6 +45,7 @@ def partition_design(top_design, name, settings):
     design["reset"] = {"port": "rst_n", "active": "low", "sync": True}
     design.pop("more_resets", None)
     design["bench"] = bench
+    design["macros"] = [macro for macro in top_design["macros"] if macro not in PARTITIONS]
     design["flow"] = {"config": f"flow/{name}.mk", "sdc": [f"constraints/{name}.sdc"]}
     design["goal"] = {"figure": None, "claimed": None}
     return design

@@ -251,8 +251,9 @@ module wgr_tb;
   );
 
   // Vectors from the model
-  logic [31:0] node_map      [256];
-  logic [63:0] steer_vectors [512];
+  logic [31:0] node_map        [256];
+  logic [63:0] steer_vectors   [512];
+  logic [63:0] counter_vectors [256];
 
   // Bench state
   string       test;
@@ -281,8 +282,10 @@ module wgr_tb;
 
   initial begin
     for (int line = 0; line < 512; line++) steer_vectors[line] = '0;
+    for (int line = 0; line < 256; line++) counter_vectors[line] = '0;
     $readmemh("tb/vectors/node_map.hex", node_map);
     $readmemh("tb/vectors/steer.hex", steer_vectors);
+    $readmemh("tb/vectors/counters.hex", counter_vectors);
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state        = seed_for(seed, 64);
@@ -1035,6 +1038,120 @@ module wgr_tb;
   endtask
 
   // ==========================================================================
+  // Test: in-flight counters and pressure sums with every bank held
+  // ==========================================================================
+
+  localparam int FILLER_RECORDS = 20;
+
+  logic [63:0] phase_records      [4][32];
+  int          phase_record_count [4];
+
+  function automatic int record_node(logic [63:0] record);
+    return int'(record[15:8]);
+  endfunction
+
+  function automatic int record_count(logic [63:0] record);
+    return int'(record[24:16]);
+  endfunction
+
+  // The filler tops up to its own count, less the records that left before its slice's input stopped
+  task automatic queue_records(int slice, int filler_left);
+    logic [63:0] filler;
+    filler = phase_records[slice][0];
+    insert_records(slice, record_node(filler), record_count(filler) - filler_left);
+    for (int index = 1; index < phase_record_count[slice]; index++) begin
+      insert_records(slice, record_node(phase_records[slice][index]), record_count(phase_records[slice][index]));
+    end
+  endtask
+
+  // With every engine stopped, each slice's filler passes bank 1 until its crossbar input buffer holds
+  // only records for the stopped engine. Every record committed after that stays in its bank, so each
+  // in-flight count and each bank occupancy is exactly what was sent.
+  task automatic test_counters();
+    int line;
+    int left [4];
+
+    start_router(1'b0);
+    line = 0;
+    while (counter_vectors[line][63:60] == 4'd2) begin
+      write_register(node_address(int'(counter_vectors[line][39:32])), counter_vectors[line][31:0]);
+      line++;
+    end
+    enable_routing();
+    wait_link();
+
+    while (counter_vectors[line][63:60] == 4'd1) begin
+      line++;
+      phase_record_count = '{default: 0};
+      while (counter_vectors[line][63:60] == 4'd3) begin
+        int slice;
+        slice = int'(counter_vectors[line][57:56]);
+        phase_records[slice][phase_record_count[slice]] = counter_vectors[line];
+        phase_record_count[slice]++;
+        u_score.set_route(slice, record_node(counter_vectors[line]), int'(counter_vectors[line][2:0]));
+        line++;
+      end
+
+      // Fillers
+      sink_hold = '1;
+      fork
+        insert_records(0, record_node(phase_records[0][0]), FILLER_RECORDS);
+        insert_records(1, record_node(phase_records[1][0]), FILLER_RECORDS);
+        insert_records(2, record_node(phase_records[2][0]), FILLER_RECORDS);
+        insert_records(3, record_node(phase_records[3][0]), FILLER_RECORDS);
+      join
+      cycles(100);
+      for (int slice = 0; slice < 4; slice++) begin
+        logic [31:0] count;
+        read_register(inflight_address(slice, record_node(phase_records[slice][0])), count);
+        if (count == 0 || count >= FILLER_RECORDS) fail($sformatf("%0d records for a stopped engine left slice %0d an in-flight count of %0d",
+                                                                   FILLER_RECORDS, slice, count));
+        left[slice] = int'(count);
+      end
+      $display("counter phase: fillers left %0d %0d %0d %0d records in bank 1", left[0], left[1], left[2], left[3]);
+
+      // Held records
+      fork
+        queue_records(0, left[0]);
+        queue_records(1, left[1]);
+        queue_records(2, left[2]);
+        queue_records(3, left[3]);
+      join
+      cycles(50);
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int index = 0; index < phase_record_count[slice]; index++) begin
+          expect_register(inflight_address(slice, record_node(phase_records[slice][index])), 32'(record_count(phase_records[slice][index])),
+                          $sformatf("in-flight count of node %0d in slice %0d", record_node(phase_records[slice][index]), slice));
+        end
+      end
+      for (int destination = 0; destination < 5; destination++) begin
+        expect_register(pressure_address(destination), 32'(counter_vectors[line][10*destination +: 10]), "pressure with every bank held");
+      end
+      line++;
+
+      // Release and drain, except after the last phase
+      if (counter_vectors[line][63:60] == 4'd1) begin
+        sink_hold = '0;
+        wait_delivered(3000, "a phase with every bank held");
+        cycles(20);
+      end
+    end
+    if (counter_vectors[line] != 64'd0) fail($sformatf("counter vector line %0d is not understood", line));
+
+    // A core reset with every bank held clears every count
+    reset_core(10);
+    sink_hold = '0;
+    wait_core_active();
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int index = 0; index < phase_record_count[slice]; index++) begin
+        expect_register(inflight_address(slice, record_node(phase_records[slice][index])), 32'd0, "in-flight count after a core reset");
+      end
+    end
+    wait_link();
+    for (int destination = 0; destination < 5; destination++) expect_register(pressure_address(destination), 32'd0, "pressure after a core reset");
+  endtask
+
+  // ==========================================================================
   // Test: the die-to-die link
   // ==========================================================================
 
@@ -1664,6 +1781,7 @@ module wgr_tb;
       "steer":      test_steer();
       "ordered":    test_ordered();
       "stall":      test_stall();
+      "counters":   test_counters();
       "link":       test_link();
       "core_reset": test_core_reset();
       "apb":        test_apb();

@@ -132,5 +132,28 @@ def test_phase_crosses_the_class_threshold():
     assert inflight == {1: 40, 20: 2}
 
 
+# Held banks
+
+def test_counter_phases_fill_every_bank():
+    records, occupancy = model.counter_records(model.COUNTER_PHASES[0])
+    assert occupancy == [[255] * 4] * 4
+    for queued in records:
+        seen = 0
+        for _, _, count in queued:
+            seen |= count
+        assert seen == 0xFF
+    records, occupancy = model.counter_records(model.COUNTER_PHASES[1])
+    assert occupancy == [[258] * 4] * 4
+    assert model.aggregate_pressure(occupancy, True) == [774, 774, 774, 774, 1023]
+
+
+def test_counter_filler_is_largest_of_bank_one():
+    records, _ = model.counter_records(model.COUNTER_PHASES[0])
+    for slice_id, queued in enumerate(records):
+        _, target, count = queued[0]
+        assert target == (slice_id + 1) % 4
+        assert count == max(other for _, home, other in queued if home == target)
+
+
 def test_vectors_are_current():
     assert model.check_vectors()
