@@ -49,7 +49,7 @@ LANES = [
         ("model_vectors", "python3 model/wgr_model.py --check", exit_zero),
         ("design_files", "python3 scripts/write_designs.py --check", exit_zero),
         ("function_wgr_top",
-         "signoff run signoff/wgr_top.toml --only lock,design,bench,mutants -j 6 "
+         "signoff run signoff/wgr_top.toml --only lock,design,bench,coverage,mutants -j 6 "
          "--out build/ci/signoff_wgr_top", signoff_open_or_partial),
     ],
     [

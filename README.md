@@ -47,9 +47,12 @@ The test command that `.ci/run` calls is
 
     make ci
 
-It runs the model tests, `signoff run --only lock,design,bench,mutants` on
-every level, the slice flow through placement, `signoff run --early` on every
-level and the floorplan check. Other targets:
+It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
+on the top (whose bench covers every module) and `--only lock,design,bench` on
+each partition, the four-state reset check, the slice flow through placement
+with the floorplan and scan-shift checks, and `signoff run --early` on every
+level. Each project check also runs once on its deliberate fault and must
+fail there. Other targets:
 
 | Target | What it does |
 |---|---|
