@@ -18,9 +18,25 @@ map SRAM. It is made by `make picture` (`scripts/placement_dump.py` and
 `scripts/placement_picture.py`).
 
 The design is **not signed off**. The RTL, testbench, models, constraints and
-the flow through placement are complete at full size. Clock tree, routing, GDS
-and the full sign-off runs are the next work, and every open item stands in
-`signoff/pending`.
+the flow through placement are complete at full size, and every level is
+placed within 5% of the period. Clock tree, routing, GDS, the full sign-off
+runs, flat timing and budget version 2 are the next work, and every open item
+stands in `signoff/pending`. The RTL is not frozen yet.
+
+## Status
+
+The table below gives the state of each part of the hand-off.
+
+| Part | State |
+|---|---|
+| RTL, all levels at full size | Complete, 24 modules, crossbar depth 5, bank head depth 3 |
+| Testbench, ten runs | All pass on the RTL; mutants 30 of 30 and 20 of 20 caught; 100% of lines and branches covered |
+| Murphi models (`make model`) | Both pass at their smallest colliding sizes; the replaced rules fail as expected ([doc/models.rst](doc/models.rst)) |
+| Four-state reset check, scan shift simulation | Pass on the RTL and on the placed partitions; each fails on its deliberate fault |
+| Early sign-off (`--early`) | PARTIAL (no failure) at every level |
+| Placement | Every level, WNS within -47 ps ([runs/04](runs/04_placement.rst)) |
+| Clock tree, routing, GDS, hand-off views | Stage scripts written for the partitions (`flow/backend.mk`); not yet run to completion |
+| Full `signoff run`, flat timing, IR, budget version 2 | Not run |
 
 ## Targets and results
 
