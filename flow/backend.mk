@@ -8,33 +8,42 @@ BACKEND_LEVELS := wgr_slice wgr_xbar
 # Settings by stage
 # ----------------------------------------------------------------------------
 # A level's own .mk file may set any of these first.
+
+# Clock tree
+# The slice's 512 clock gates of two to nine flops each need a tree built
+# without padding to the gated branches (cts.tcl). Its flops behind the few
+# large gates are then clocked about 200 ps after the others, so its hold
+# repair takes more buffers than the default fifth of the instance count.
+wgr_slice.CTS_INSERTION_DELAY     ?= 0
+wgr_slice.CTS_GATE_TREE_MIN       ?= 12
+wgr_slice.CTS_HOLD_BUFFER_PERCENT ?= 40
+
 define backend_settings
 # Clock tree
-$(1).CTS_BUFFER_SIZES     ?= 4 8 12
-$(1).CTS_CLUSTER_SIZE     ?= 20
-$(1).CTS_CLUSTER_DIAMETER ?= 50
-$(1).CTS_SETUP_MARGIN     ?= 10
-$(1).CTS_HOLD_MARGIN      ?= 5
+$(1).CTS_BUFFER_SIZES        ?= 4 8 12
+$(1).CTS_CLUSTER_SIZE        ?= 20
+$(1).CTS_CLUSTER_DIAMETER    ?= 50
+$(1).CTS_INSERTION_DELAY     ?= 1
+$(1).CTS_GATE_TREE_MIN       ?= 0
+$(1).CTS_SETUP_MARGIN        ?= 10
+$(1).CTS_HOLD_MARGIN         ?= 5
+$(1).CTS_HOLD_BUFFER_PERCENT ?= 20
 
 # Routing
-$(1).ROUTE_ADJUSTMENTS    ?= M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2
-$(1).ROUTE_SETUP_MARGIN   ?= 10
-$(1).ROUTE_HOLD_MARGIN    ?= 5
-$(1).ROUTE_THREADS        ?= 4
-
-# Finishing
-$(1).PICTURE_WIDTH        ?= 800
+$(1).ROUTE_ADJUSTMENTS       ?= M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2
+$(1).ROUTE_SETUP_MARGIN      ?= 10
+$(1).ROUTE_HOLD_MARGIN       ?= 5
+$(1).ROUTE_THREADS           ?= 4
 endef
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_settings,$(level))))
 
 CTS_SETTINGS    := $(LIBRARY_SETTINGS) CTS_BUFFER_SIZES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-                   CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+                   CTS_INSERTION_DELAY CTS_GATE_TREE_MIN CTS_SETUP_MARGIN CTS_HOLD_MARGIN \
+                   CTS_HOLD_BUFFER_PERCENT
 ROUTE_SETTINGS  := $(LIBRARY_SETTINGS) ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN \
                    ROUTE_THREADS
-FINISH_SETTINGS := $(LIBRARY_SETTINGS) PICTURE_WIDTH
-ALL_SETTINGS    += CTS_BUFFER_SIZES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_SETUP_MARGIN \
-                   CTS_HOLD_MARGIN ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN \
-                   ROUTE_THREADS PICTURE_WIDTH
+FINISH_SETTINGS := $(LIBRARY_SETTINGS)
+ALL_SETTINGS    += $(filter-out $(LIBRARY_SETTINGS),$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINISH_SETTINGS))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -71,12 +80,9 @@ $(FLOW_DIR)/%/6_final.def $(FLOW_DIR)/%/6_final.v $(FLOW_DIR)/%/6_final.spef $(F
   $(FLOW_DIR)/%/6_final.odb
 	@test -f $@
 
-# GDS and picture
+# GDS
 $(FLOW_DIR)/%/6_final.gds: $(FLOW_DIR)/%/6_final.odb
 	$(call run,$*,6_gds,env FINISH_STEP=gds $(OPENROAD) flow/finish.tcl)
-
-$(FLOW_DIR)/%/6_final.png: $(FLOW_DIR)/%/6_final.gds
-	@test -f $@
 
 # Hand-off views, one corner a session
 define view_rules
@@ -92,7 +98,7 @@ $(foreach level,$(BACKEND_LEVELS),$(eval $(call view_rules,$(level))))
 .SECONDARY: $(foreach level,$(BACKEND_LEVELS),$(addprefix $(FLOW_DIR)/$(level)/, \
   5_1_cts.stamp 5_1_cts.odb 5_2_global_route.stamp 5_2_global_route.odb 5_3_detail_route.stamp \
   5_3_detail_route.odb 6_final.stamp 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc \
-  6_final.gds 6_final.png views/$(level).lef views/$(level)_slow.lib views/$(level)_fast.lib))
+  6_final.gds views/$(level).lef views/$(level)_slow.lib views/$(level)_fast.lib))
 
 # ----------------------------------------------------------------------------
 # Targets by level

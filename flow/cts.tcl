@@ -42,7 +42,7 @@ foreach size $::env(CTS_BUFFER_SIZES) {
 # The tree builder hangs clock gates on its macro tree, which it clusters
 # by fours over 176 um by default; at the slice's 541 gates that took the
 # flops to 660 ps of insertion at SS. Gates are clustered as flops are.
-clock_tree_synthesis \
+set cts_options [list \
   -buf_list                      $cts_buffers \
   -root_buf                      [lindex $cts_buffers end] \
   -sink_clustering_enable \
@@ -50,7 +50,37 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter  $::env(CTS_CLUSTER_DIAMETER) \
   -macro_clustering_size         $::env(CTS_CLUSTER_SIZE) \
   -macro_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -repair_clock_nets
+  -repair_clock_nets]
+
+# The builder also pads the flops' tree to the delay behind each gate. With
+# many gates of a few flops each, that clocked gates up to 400 ps ahead of
+# the flops that drive their enables. Such a level builds without padding,
+# and a tree behind a gate only where the gate drives more than
+# CTS_GATE_TREE_MIN flops; the gate drives a smaller group itself.
+if {!$::env(CTS_INSERTION_DELAY)} {
+  lappend cts_options -no_insertion_delay
+}
+if {$::env(CTS_GATE_TREE_MIN) > 0} {
+  set clock_nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_nets [[[$block findBTerm [get_full_name $source]] getNet] getName]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {[llength [$gated_net getITerms]] - 1 > $::env(CTS_GATE_TREE_MIN)} {
+      lappend clock_nets [$gated_net getName]
+    }
+  }
+  puts "cts: trees on [llength $clock_nets] clock nets"
+  lappend cts_options -clk_nets [join $clock_nets " "]
+}
+
+clock_tree_synthesis {*}$cts_options
 
 detailed_placement
 
@@ -128,7 +158,7 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold  -hold_margin  $::env(CTS_HOLD_MARGIN) \
-  -setup_margin $::env(CTS_SETUP_MARGIN)
+  -setup_margin $::env(CTS_SETUP_MARGIN) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
 
 detailed_placement
 optimize_mirroring

@@ -6,7 +6,6 @@ source flow/platform.tcl
 
 set step     $::env(FINISH_STEP)
 set vt_tags  {RVT R LVT L SLVT SL}
-set vt_tag   [dict get $vt_tags [lindex $::env(VT) 0]]
 set view_dir $level_dir/views
 
 # The constraints leave the clock port undriven for the views, because
@@ -81,31 +80,30 @@ if {$step eq "final"} {
   }
 
   set summary [open $report_dir/6_final_summary.txt w]
-  puts $summary [format "cells            %d"   $cell_count]
-  puts $summary [format "cell_area_um2    %.1f" $cell_area]
+  puts $summary [format "%-18s %d"   cells $cell_count]
+  puts $summary [format "%-18s %.1f" cell_area_um2 $cell_area]
   dict for {vt count} $vt_counts {
-    puts $summary [format "%-16s %.1f" "vt_${vt}_pct" [expr {100.0 * $count / max($cell_count, 1)}]]
+    puts $summary [format "%-18s %.1f" "vt_${vt}_pct" [expr {100.0 * $count / max($cell_count, 1)}]]
   }
   foreach corner $corners {
     set scene [sta::find_scene $corner]
-    puts $summary [format "%-16s %.1f" setup_wns_${corner}_ps [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
-    puts $summary [format "%-16s %.1f" hold_wns_${corner}_ps  [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    puts $summary [format "%-18s %.1f" setup_wns_${corner}_ps [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+    puts $summary [format "%-18s %.1f" hold_wns_${corner}_ps  [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
   }
-  puts $summary [format "setup_tns_ps     %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-  puts $summary [format "hold_tns_ps      %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  puts $summary [format "%-18s %.1f" setup_tns_ps [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $summary [format "%-18s %.1f" hold_tns_ps [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
   close $summary
   puts [exec cat $report_dir/6_final_summary.txt]
 }
 
 # ============================================================================
-# GDS and picture
+# GDS
 # ============================================================================
 if {$step eq "gds"} {
-  read_db $level_dir/6_final.odb
-
   # Run-time technology
-  # KLayout finds the LEF files relative to the DEF's folder and the layer
-  # properties relative to the .lyt, so a copy names them from there.
+  # The platform's .lyt names its LEF files relative to a DEF folder of its
+  # own flow and its layer properties relative to itself, so a copy names
+  # both by absolute path.
   set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
   foreach vt $::env(VT) {
     lappend lef_files $platform_dir/lef/asap7sc7p5t_28_[dict get $vt_tags $vt]_1x_220121a.lef
@@ -117,8 +115,7 @@ if {$step eq "gds"} {
 
   set lef_entries ""
   foreach lef $lef_files {
-    set relative [exec realpath --relative-to=$level_dir $lef]
-    append lef_entries "<lef-files>$relative</lef-files>"
+    append lef_entries "<lef-files>[file normalize $lef]</lef-files>"
   }
 
   set source [open $platform_dir/KLayout/asap7.lyt]
@@ -153,11 +150,6 @@ if {$step eq "gds"} {
   if {![file exists $level_dir/6_final.gds]} {
     error "gds: KLayout wrote no $level_dir/6_final.gds"
   }
-
-  # Picture
-  set ::env(QT_QPA_PLATFORM) offscreen
-  gui::set_display_controls "Instances/*" visible false
-  save_image -width $::env(PICTURE_WIDTH) $level_dir/6_final.png
 }
 
 # ============================================================================

@@ -15,6 +15,7 @@ Run     Level                          Stage       WNS       TNS      Hold   Ove
 04      ``wgr_slice``                  placement   -18.8     -18.8    0.1    -         -      29,330 cells, 11,342 um2
 04      ``wgr_xbar``                   placement   19.2      0.0      3.6    -         -      13,277 cells, 2,523 um2
 04      ``wgr_top``                    placement   -14.3     -29.1    5.7    -         -      9,421 cells (own)
+05      ``wgr_xbar``                   GDS         16.1      0.0      1.2    0         0      16,129 cells, 2,813 um2
 ======  =============================  ==========  ========  =======  =====  ========  =====  =========================
 
 Records:
@@ -23,3 +24,4 @@ Records:
 - `02 Egress bank head depth after a stall <02_bank_head_depth.rst>`_
 - `03 D2D link-down hold time <03_link_down_hold.rst>`_
 - `04 Every level through placement <04_placement.rst>`_
+- `05 Crossbar from placement to GDS <05_crossbar_to_gds.rst>`_
