@@ -35,7 +35,7 @@ The table below gives the state of each part of the hand-off.
 | Four-state reset check, scan shift simulation | Pass on the RTL and on the placed partitions; each fails on its deliberate fault |
 | Early sign-off (`--early`) | PARTIAL (no failure) at every level |
 | Placement | Every level, WNS within -47 ps ([runs/04](runs/04_placement.rst)) |
-| Clock tree, routing, GDS, hand-off views | Stage scripts written for the partitions (`flow/backend.mk`); not yet run to completion |
+| Clock tree, routing, GDS, hand-off views | Crossbar routed to GDS with no router violation, setup +16.1 ps at SS, hold +1.2 ps at FF ([runs/05](runs/05_crossbar_to_gds.rst)); slice in detailed routing; top not started |
 | Full `signoff run`, flat timing, IR, budget version 2 | Not run |
 
 ## Targets and results
