@@ -39,3 +39,15 @@ output_ns = [0.0, 0.360]
 synth = "build/flow/wgr_xbar/1_synth.v"
 odb = "build/flow/wgr_xbar/6_final.odb"
 gds = "build/flow/wgr_xbar/6_final.gds"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after synthesis and stitched after placement; the clock gates' test enables follow scan_en"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "scan_mode is part of every level's test port set and selects nothing inside a partition, whose flops all shift on scan_en"
