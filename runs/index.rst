@@ -16,6 +16,7 @@ Run     Level                          Stage       WNS       TNS      Hold   Ove
 04      ``wgr_xbar``                   placement   19.2      0.0      3.6    -         -      13,277 cells, 2,523 um2
 04      ``wgr_top``                    placement   -14.3     -29.1    5.7    -         -      9,421 cells (own)
 05      ``wgr_xbar``                   GDS         16.1      0.0      1.2    0         0      16,129 cells, 2,813 um2
+06      ``wgr_xbar``                   sign-off    -         -        -0.7   0         0      16,129 cells
 ======  =============================  ==========  ========  =======  =====  ========  =====  =========================
 
 Records:
@@ -25,3 +26,4 @@ Records:
 - `03 D2D link-down hold time <03_link_down_hold.rst>`_
 - `04 Every level through placement <04_placement.rst>`_
 - `05 Crossbar from placement to GDS <05_crossbar_to_gds.rst>`_
+- `06 First sign-off of the crossbar <06_crossbar_signoff.rst>`_
