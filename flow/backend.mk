@@ -18,6 +18,11 @@ wgr_slice.CTS_INSERTION_DELAY     ?= 0
 wgr_slice.CTS_GATE_TREE_MIN       ?= 12
 wgr_slice.CTS_HOLD_BUFFER_PERCENT ?= 40
 
+# Routing
+# Sign-off's own extraction read the crossbar's hold 2 ps worse than the
+# flow's final one, so its repair after global routing keeps 10 ps.
+wgr_xbar.ROUTE_HOLD_MARGIN        ?= 10
+
 define backend_settings
 # Clock tree
 $(1).CTS_BUFFER_SIZES        ?= 4 8 12

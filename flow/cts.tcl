@@ -40,8 +40,8 @@ foreach size $::env(CTS_BUFFER_SIZES) {
 }
 
 # The tree builder hangs clock gates on its macro tree, which it clusters
-# by fours over 176 um by default; at the slice's 541 gates that took the
-# flops to 660 ps of insertion at SS. Gates are clustered as flops are.
+# by fours over up to 176 um by default, so gates are clustered as flops
+# are.
 set cts_options [list \
   -buf_list                      $cts_buffers \
   -root_buf                      [lindex $cts_buffers end] \

@@ -685,6 +685,23 @@ module wgr_tb;
     return lowest;
   endfunction
 
+  // Deliveries by engine and producer
+  longint delivered [4][PRODUCERS];
+
+  initial begin
+    for (int engine = 0; engine < 4; engine++) begin
+      for (int producer = 0; producer < PRODUCERS; producer++) delivered[engine][producer] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int engine = 0; engine < 4; engine++) begin
+      if (out_valid[engine] && out_ready[engine] && flit_producer(out_flit[engine]) < PRODUCERS) begin
+        delivered[engine][flit_producer(out_flit[engine])]++;
+      end
+    end
+  end
+
   // Permutation in which each crossbar port carries one flit a cycle
   task automatic start_permutation();
     stream(0, 1, 0);
@@ -1687,6 +1704,95 @@ module wgr_tb;
   endtask
 
   // ==========================================================================
+  // Test: contention for one engine and age order inside an input
+  // ==========================================================================
+
+  // While N inputs request one output without a break, its round-robin arbiter grants each of them once in
+  // every N grants, and deliveries at the engine port keep the grant order. Over a window of W deliveries
+  // each input therefore receives W/N rounded down or up.
+  task automatic expect_shares(int engine, logic [4:0] inputs, int length, string what);
+    longint opening [PRODUCERS];
+    longint share   [PRODUCERS];
+    longint total;
+    int     count;
+    for (int producer = 0; producer < PRODUCERS; producer++) opening[producer] = delivered[engine][producer];
+    cycles(length);
+    total = 0;
+    count = 0;
+    for (int producer = 0; producer < PRODUCERS; producer++) begin
+      share[producer] = delivered[engine][producer] - opening[producer];
+      total += share[producer];
+      count += int'(inputs[producer]);
+    end
+    $display("%s: engine %0d took %0d %0d %0d %0d %0d of %0d in %0d cycles", what, engine, share[0], share[1], share[2],
+             share[3], share[4], total, length);
+    if (total < longint'(length) * 9 / 10) fail($sformatf("%s: engine %0d took %0d records in %0d cycles", what, engine, total, length));
+    for (int producer = 0; producer < PRODUCERS; producer++) begin
+      if (!inputs[producer] && share[producer] != 0) fail($sformatf("%s: input %0d reached engine %0d", what, producer, engine));
+      if (inputs[producer] && (share[producer] < total / count || share[producer] > (total + count - 1) / count)) begin
+        fail($sformatf("%s: input %0d had %0d of %0d grants at engine %0d, not 1 in %0d", what, producer, share[producer], total, engine, count));
+      end
+    end
+  endtask
+
+  // A stopped engine leaves several entries of one input waiting for it, in slots whose order is not their
+  // age, while flits for another engine pass and reuse the freed slots
+  task automatic hold_and_release(int producer, int held, int passing);
+    sink_hold[held] = 1'b1;
+    if (producer == LINK_PRODUCER) begin
+      peer_stream(4'((1 << held) | (1 << passing)), 0);
+    end else begin
+      source_nodes[producer] = {4{8'(passing), 8'(held)}};
+      source_count[producer] = 4'd2;
+      source_gap[producer]   = '0;
+      source_quota[producer] = UNLIMITED;
+      source_run[producer]   = 1'b1;
+    end
+    cycles(120);
+    sink_hold[held] = 1'b0;
+    cycles(60);
+    finish_traffic($sformatf("input %0d with engine %0d stopped", producer, held));
+  endtask
+
+  task automatic test_hotspot();
+    start_router_with_roles();
+
+    // Every other input at full rate to one engine
+    for (int engine = 0; engine < 4; engine++) begin
+      for (int producer = 0; producer < 4; producer++) begin
+        if (producer != engine) stream(producer, engine, 0);
+      end
+      peer_stream(4'(1 << engine), 0);
+      cycles(200);
+      expect_shares(engine, ALL_PORTS & ~5'(1 << engine), 600, "four inputs to one engine");
+      finish_traffic($sformatf("four inputs to engine %0d", engine));
+    end
+
+    // One input between a contended engine and a free one
+    for (int engine = 0; engine < 4; engine++) begin
+      int chooser;
+      int free;
+      chooser = (engine + 2) % 4;
+      free    = (engine + 3) % 4;
+      source_nodes[chooser] = {4{8'(free), 8'(engine)}};
+      source_count[chooser] = 4'd2;
+      source_gap[chooser]   = '0;
+      source_quota[chooser] = UNLIMITED;
+      source_run[chooser]   = 1'b1;
+      stream((engine + 1) % 4, engine, 0);
+      peer_stream(4'(1 << engine), 0);
+      cycles(200);
+      expect_shares(engine, 5'b10000 | 5'(1 << chooser) | 5'(1 << ((engine + 1) % 4)), 600, "an input with two engines");
+      finish_traffic($sformatf("input %0d between engines %0d and %0d", chooser, engine, free));
+    end
+
+    // Entries of one input held for a stopped engine
+    for (int producer = 0; producer < PRODUCERS; producer++) begin
+      hold_and_release(producer, (producer + 1) % 4, (producer + 2) % 4);
+    end
+  endtask
+
+  // ==========================================================================
   // Test: random mixed traffic with configuration accesses
   // ==========================================================================
 
@@ -1786,6 +1892,7 @@ module wgr_tb;
       "core_reset": test_core_reset();
       "apb":        test_apb();
       "random":     test_random();
+      "hotspot":    test_hotspot();
       default:      fail($sformatf("no test named %s", test));
     endcase
     conclude();

@@ -36,7 +36,8 @@ The table below gives the state of each part of the hand-off.
 | Early sign-off (`--early`) | PARTIAL (no failure) at every level |
 | Placement | Every level, WNS within -47 ps ([runs/04](runs/04_placement.rst)) |
 | Clock tree, routing, GDS, hand-off views | Crossbar routed to GDS with no router violation, setup +16.1 ps at SS, hold +1.2 ps at FF ([runs/05](runs/05_crossbar_to_gds.rst)); slice in detailed routing; top not started |
-| Full `signoff run`, flat timing, IR, budget version 2 | Not run |
+| Full `signoff run` | Crossbar: every check passes but its own mutant draw (25 of 30), one hold endpoint at FF (-0.7 ps) and the record ([runs/06](runs/06_crossbar_signoff.rst)); slice and top not run |
+| Flat timing, budget version 2 | Not run |
 
 ## Targets and results
 
@@ -46,6 +47,7 @@ bench on the RTL of the commit that holds this README.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at SS after placement | 943 ps, WNS >= -47 ps | slice -18.8 ps, crossbar +19.2 ps, top -14.3 ps (partitions as placed abstracts) | [runs/04](runs/04_placement.rst) |
+| Core clock, sign-off slack of the routed crossbar | setup and hold >= 0 at SS and FF | setup +26.7 ps (SS), hold -0.7 ps (FF, one endpoint) | [runs/06](runs/06_crossbar_signoff.rst) |
 | Sustained rate, lowest of ten port rates | 100% | 100% | bench `+test=workload`, `FIGURE port_rate_pct` |
 | Crossbar credit loop | <= 5 cycles | 5 cycles | bench `+test=workload`, `FIGURE credit_loop_cycles` |
 | Cells, synthesized | 105,000 | 112,472 (4 x 23,854 + 10,823 + 6,233) | [runs/01](runs/01_first_synthesis.rst) |
@@ -54,8 +56,8 @@ bench on the RTL of the commit that holds this README.
 | Slice utilization, outline | 54%, 2:1 | 203.04 x 101.52 um, 2:1, derived at 54%, 56.8% after placement repair | [runs/04](runs/04_placement.rst) |
 | Crossbar utilization, outline | 52%, square | 69.12 x 69.12 um, derived at 52%, 56.3% after placement repair | [runs/04](runs/04_placement.rst) |
 | SLVT share per level | <= 35% | 0% at every level (RVT and LVT only) | [runs/04](runs/04_placement.rst) |
-| Static IR drop | top 2.5%, partitions 0.5% | not measured yet | |
-| Sign-off at every level | SIGNOFF PASS | not run beyond function and early checks | `signoff run` |
+| Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.25% at 6.0 mW (workload activity); slice and top not measured | [runs/06](runs/06_crossbar_signoff.rst) |
+| Sign-off at every level | SIGNOFF PASS | crossbar FAIL on 3 items; slice and top not run | [runs/06](runs/06_crossbar_signoff.rst) |
 
 ## Use
 
