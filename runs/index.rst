@@ -17,6 +17,7 @@ Run     Level                          Stage       WNS       TNS      Hold   Ove
 04      ``wgr_top``                    placement   -14.3     -29.1    5.7    -         -      9,421 cells (own)
 05      ``wgr_xbar``                   GDS         16.1      0.0      1.2    0         0      16,129 cells, 2,813 um2
 06      ``wgr_xbar``                   sign-off    -         -        -0.7   0         0      16,129 cells
+07      ``wgr_slice``                  GR          -38.8     -93.2    -20.3  0         -      -
 ======  =============================  ==========  ========  =======  =====  ========  =====  =========================
 
 Records:
@@ -27,3 +28,4 @@ Records:
 - `04 Every level through placement <04_placement.rst>`_
 - `05 Crossbar from placement to GDS <05_crossbar_to_gds.rst>`_
 - `06 First sign-off of the crossbar <06_crossbar_signoff.rst>`_
+- `07 Slice clock tree and global route <07_slice_clock_tree_and_route.rst>`_
