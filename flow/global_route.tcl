@@ -50,7 +50,7 @@ report_worst_slack -min -digits 1
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-route_overflow global_route -end_incremental
+global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100

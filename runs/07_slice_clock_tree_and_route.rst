@@ -50,6 +50,6 @@ the delivery FIFO's empty flag through about ten levels of logic after its
 454 ps input budget. A registered ready in front of the FIFO's pop is the RTL
 change that removes it. Hold misses sit on the ``xb_rx_flit`` inputs, whose
 minimum input delay of 0 ps meets a capture register right behind the pin;
-they need hold buffers at the pins, which the repair after global route had
-not placed. Routing demand is below 50% on every layer, so the placement does
+they need hold buffers at the pins, and the repair after global route left
+1,525 ps of hold TNS. Routing demand is below 50% on every layer, so the placement does
 not limit routing.
