@@ -30,6 +30,23 @@ designs:
 	python3 scripts/write_designs.py
 
 # ----------------------------------------------------------------------------
+# Sign-off of every level from a clean checkout
+# ----------------------------------------------------------------------------
+# Runs every level to GDS and the sign-off command on it, then the project's
+# own checks, and fails if any of them fails.
+signoff:
+	status=0; \
+	for level in wgr_xbar wgr_slice wgr_top; do \
+	  $(MAKE) gds-$$level THREADS=$(THREADS) && \
+	    signoff run signoff/$$level.toml -j 8 --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) xcheck xcheck-bad scan-shift-bad || status=1; \
+	for level in wgr_xbar wgr_slice; do \
+	  $(MAKE) scan-shift-$$level || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Four-state check after reset
 # ----------------------------------------------------------------------------
 xcheck:

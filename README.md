@@ -19,9 +19,10 @@ map SRAM. It is made by `make picture` (`scripts/placement_dump.py` and
 
 The design is **not signed off**. The RTL, testbench, models, constraints and
 the flow through placement are complete at full size, and every level is
-placed within 5% of the period. Clock tree, routing, GDS, the full sign-off
-runs, flat timing and budget version 2 are the next work, and every open item
-stands in `signoff/pending`. The RTL is not frozen yet.
+placed within 5% of the period. The crossbar is routed to GDS and has had its
+first full sign-off run. The slice's routing, the top's assembly, flat timing
+and budget version 2 are the next work, and every open item stands in
+`signoff/pending`. The RTL is not frozen yet.
 
 ## Status
 
@@ -75,6 +76,8 @@ fail there. Other targets:
 | Target | What it does |
 |---|---|
 | `make place-wgr_slice` (and `wgr_xbar`, `wgr_top`) | Flow from synthesis through placement and timing at SS |
+| `make gds-wgr_xbar` (and `wgr_slice`) | Clock tree, routing, final database, GDS and views of a partition |
+| `make signoff` | Every level to GDS, the sign-off command on each, and the project's own checks (outside CI, hours) |
 | `make model` | Murphi models of the credit and link protocol and of the bank pipeline (needs the Debian package rumur) |
 | `make xcheck`, `make xcheck-bad` | Four-state reset check in Icarus, and its deliberate fault |
 | `make scan-shift-wgr_xbar`, `make scan-shift-bad` | Shift simulation through every scan chain, and its deliberate fault |
