@@ -66,7 +66,7 @@
     "data": [
       "tb/vectors"
     ],
-    "seconds": 30,
+    "seconds": 34,
     "plusargs": [
       "+test=workload",
       "+test=steer",
@@ -76,6 +76,7 @@
       "+test=link",
       "+test=core_reset",
       "+test=apb",
+      "+test=hotspot",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -54,7 +54,7 @@
     "data": [
       "tb/vectors"
     ],
-    "seconds": 30,
+    "seconds": 34,
     "plusargs": [
       "+test=workload",
       "+test=steer",
@@ -64,6 +64,7 @@
       "+test=link",
       "+test=core_reset",
       "+test=apb",
+      "+test=hotspot",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

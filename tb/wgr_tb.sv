@@ -1726,6 +1726,8 @@ module wgr_tb;
     end
     $display("%s: engine %0d took %0d %0d %0d %0d %0d of %0d in %0d cycles", what, engine, share[0], share[1], share[2],
              share[3], share[4], total, length);
+
+    // Output busy, shares fair
     if (total < longint'(length) * 9 / 10) fail($sformatf("%s: engine %0d took %0d records in %0d cycles", what, engine, total, length));
     for (int producer = 0; producer < PRODUCERS; producer++) begin
       if (!inputs[producer] && share[producer] != 0) fail($sformatf("%s: input %0d reached engine %0d", what, producer, engine));
@@ -1735,10 +1737,14 @@ module wgr_tb;
     end
   endtask
 
-  // A stopped engine leaves several entries of one input waiting for it, in slots whose order is not their
-  // age, while flits for another engine pass and reuse the freed slots
+  // A stopped receiver leaves several entries of one input waiting for it, in slots whose order is not their
+  // age, while flits for another output pass and reuse the freed slots. Output 4 is the link, node 4 goes there.
   task automatic hold_and_release(int producer, int held, int passing);
-    sink_hold[held] = 1'b1;
+    if (held == LINK_PRODUCER) begin
+      peer_sink_hold = 1'b1;
+    end else begin
+      sink_hold[held] = 1'b1;
+    end
     if (producer == LINK_PRODUCER) begin
       peer_stream(4'((1 << held) | (1 << passing)), 0);
     end else begin
@@ -1748,16 +1754,17 @@ module wgr_tb;
       source_quota[producer] = UNLIMITED;
       source_run[producer]   = 1'b1;
     end
-    cycles(120);
-    sink_hold[held] = 1'b0;
+    cycles(80);
+    sink_hold      = '0;
+    peer_sink_hold = 1'b0;
     cycles(60);
-    finish_traffic($sformatf("input %0d with engine %0d stopped", producer, held));
+    finish_traffic($sformatf("input %0d with output %0d stopped", producer, held));
   endtask
 
   task automatic test_hotspot();
     start_router_with_roles();
 
-    // Every other input at full rate to one engine
+    // All inputs but the engine's own at full rate
     for (int engine = 0; engine < 4; engine++) begin
       for (int producer = 0; producer < 4; producer++) begin
         if (producer != engine) stream(producer, engine, 0);
@@ -1786,9 +1793,13 @@ module wgr_tb;
       finish_traffic($sformatf("input %0d between engines %0d and %0d", chooser, engine, free));
     end
 
-    // Entries of one input held for a stopped engine
+    // Entries of one input held for each output it reaches
     for (int producer = 0; producer < PRODUCERS; producer++) begin
-      hold_and_release(producer, (producer + 1) % 4, (producer + 2) % 4);
+      for (int held = 0; held < 5; held++) begin
+        int passing;
+        passing = (producer == LINK_PRODUCER) ? (held + 1) % 4 : (held == (producer + 1) % 4) ? (producer + 2) % 4 : (producer + 1) % 4;
+        if (held != producer) hold_and_release(producer, held, passing);
+      end
     end
   endtask
 

@@ -87,7 +87,7 @@ package wgr_tb_pkg;
     return value;
   endfunction
 
-  // Record format: node [7:0], producer [10:8], serial [31:16], payload [127:32]
+  // Record format: node [7:0], producer [10:8], marker [15:11], serial [31:16], payload [127:32]
   function automatic logic [95:0] payload(int producer, int serial);
     logic [31:0] value;
     logic [95:0] bits;
@@ -99,8 +99,12 @@ package wgr_tb_pkg;
     return bits;
   endfunction
 
+  function automatic logic [4:0] marker(int producer, int serial);
+    return 5'(seed_for(serial, producer + 1));
+  endfunction
+
   function automatic logic [127:0] make_flit(int producer, int serial, logic [7:0] node);
-    return {payload(producer, serial), 16'(serial), 5'd0, 3'(producer), node};
+    return {payload(producer, serial), 16'(serial), marker(producer, serial), 3'(producer), node};
   endfunction
 
   function automatic logic [7:0] flit_node(logic [127:0] flit);
@@ -116,7 +120,8 @@ package wgr_tb_pkg;
   endfunction
 
   function automatic logic flit_intact(logic [127:0] flit);
-    return flit[15:11] == 5'd0 && flit[10:8] < 3'(PRODUCERS)
+    return flit[10:8] < 3'(PRODUCERS)
+        && flit[15:11] == marker(flit_producer(flit), flit_serial(flit))
         && flit[127:32] == payload(flit_producer(flit), flit_serial(flit));
   endfunction
 
