@@ -37,10 +37,13 @@ were run again (``--only equiv,rtl,structure``):
    PASS  equiv        5 of 5 items passed, 18 s
    PASS  rtl          5 of 5 items passed, 24 s
 
-The crossbar's own mutant draw leaves survivors in the input buffers' age
-order and in the output arbiters' pointer advance, which the top-level bench
-does not yet make visible; they stand in the pending list until a contention
-test covers them. The hold miss is one endpoint by 0.7 ps at FF and is left
+The crossbar's own mutant draw left survivors in the input buffers' age
+order and in the output arbiters' pointer advance. A contention run
+(``+test=hotspot``: round-robin shares, age order for every input and output,
+varied flit bits) raised the draw to 26 of 30 and 17 of 20
+(``--only bench,mutants``). The seven survivors left sit on paths from a
+slice's input to its own output and from port 4 to port 4, which the routing
+rule never uses, so the top's ports cannot reach them. The hold miss is one endpoint by 0.7 ps at FF and is left
 for a hold ECO on the routed database.
 
 ==============  =======================  =======================
@@ -49,6 +52,6 @@ Check           Before                   After
 equiv           FAIL, 4241 registers     PASS
 rtl             FAIL, 4241 registers     PASS
 structure       FAIL, scan_mode unread   PASS
-mutants         25 of 30                 open
+mutants         25 of 30                 26 of 30 (bar 26)
 slack (hold)    -0.7 ps, 1 endpoint      open
 ==============  =======================  =======================
