@@ -67,14 +67,14 @@ $(FLOW_DIR)/%/5_2_global_route.stamp: $(FLOW_DIR)/%/5_1_cts.odb FORCE
 $(FLOW_DIR)/%/5_2_global_route.odb: $(FLOW_DIR)/%/5_2_global_route.stamp
 	$(call run,$*,5_2_global_route,$(OPENROAD) flow/global_route.tcl)
 
-# Decap cells and detailed route
+# Fill and detailed route
 $(FLOW_DIR)/%/5_3_detail_route.stamp: $(FLOW_DIR)/%/5_2_global_route.odb FORCE
 	$(call stamp,$*,$(FLOW_DIR)/$*/5_2_global_route.odb flow/detail_route.tcl $(call timing_files,$*),$(ROUTE_SETTINGS))
 
 $(FLOW_DIR)/%/5_3_detail_route.odb: $(FLOW_DIR)/%/5_3_detail_route.stamp
 	$(call run,$*,5_3_detail_route,$(OPENROAD) flow/detail_route.tcl)
 
-# Fill, final database, netlist and parasitics
+# Final database, netlist and parasitics
 $(FLOW_DIR)/%/6_final.stamp: $(FLOW_DIR)/%/5_3_detail_route.odb FORCE
 	$(call stamp,$*,$(FLOW_DIR)/$*/5_3_detail_route.odb flow/finish.tcl $(call timing_files,$*),$(FINISH_SETTINGS))
 

@@ -18,6 +18,8 @@ Run     Level                          Stage       WNS       TNS      Hold   Ove
 05      ``wgr_xbar``                   GDS         16.1      0.0      1.2    0         0      16,129 cells, 2,813 um2
 06      ``wgr_xbar``                   sign-off    -         -        -0.7   0         0      16,129 cells
 07      ``wgr_slice``                  GR          -38.8     -93.2    -20.3  0         -      -
+08      ``wgr_xbar``                   sign-off    18.4      0.0      6.4    0         0      17,180 cells
+08      ``wgr_slice``                  sign-off    -44.6     -953     -15.4  0         0      39,668 cells
 ======  =============================  ==========  ========  =======  =====  ========  =====  =========================
 
 Records:
@@ -29,3 +31,4 @@ Records:
 - `05 Crossbar from placement to GDS <05_crossbar_to_gds.rst>`_
 - `06 First sign-off of the crossbar <06_crossbar_signoff.rst>`_
 - `07 Slice clock tree and global route <07_slice_clock_tree_and_route.rst>`_
+- `08 Both partitions routed and signed <08_partition_signoff.rst>`_

@@ -19,8 +19,9 @@ map SRAM. It is made by `make picture` (`scripts/placement_dump.py` and
 
 The design is **not signed off**. The RTL, testbench, models, constraints and
 the flow through placement are complete at full size, and every level is
-placed within 5% of the period. The crossbar is routed to GDS and has had its
-first full sign-off run. The slice's routing, the top's assembly, flat timing
+placed within 5% of the period. Both partitions are routed to GDS with no DRC marker; the crossbar's
+sign-off is open only on its recorded figures, and the slice fails on its
+clock tree (run 08). The slice's clock gating, the top's assembly, flat timing
 and budget version 2 are the next work, and every open item stands in
 `signoff/pending`. The RTL is not frozen yet.
 
@@ -48,7 +49,7 @@ bench on the RTL of the commit that holds this README.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at SS after placement | 943 ps, WNS >= -47 ps | slice -18.8 ps, crossbar +19.2 ps, top -14.3 ps (partitions as placed abstracts) | [runs/04](runs/04_placement.rst) |
-| Core clock, sign-off slack of the routed crossbar | setup and hold >= 0 at SS and FF | setup +26.7 ps (SS), hold -0.7 ps (FF, one endpoint) | [runs/06](runs/06_crossbar_signoff.rst) |
+| Core clock, sign-off slack of the routed partitions | setup and hold >= 0 at SS and FF | crossbar setup +18.4 ps, hold +6.4 ps; slice setup -44.6 ps, hold -15.4 ps | [runs/08](runs/08_partition_signoff.rst) |
 | Sustained rate, lowest of ten port rates | 100% | 100% | bench `+test=workload`, `FIGURE port_rate_pct` |
 | Crossbar credit loop | <= 5 cycles | 5 cycles | bench `+test=workload`, `FIGURE credit_loop_cycles` |
 | Cells, synthesized | 105,000 | 112,472 (4 x 23,854 + 10,823 + 6,233) | [runs/01](runs/01_first_synthesis.rst) |
@@ -57,8 +58,8 @@ bench on the RTL of the commit that holds this README.
 | Slice utilization, outline | 54%, 2:1 | 203.04 x 101.52 um, 2:1, derived at 54%, 56.8% after placement repair | [runs/04](runs/04_placement.rst) |
 | Crossbar utilization, outline | 52%, square | 69.12 x 69.12 um, derived at 52%, 56.3% after placement repair | [runs/04](runs/04_placement.rst) |
 | SLVT share per level | <= 35% | 0% at every level (RVT and LVT only) | [runs/04](runs/04_placement.rst) |
-| Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.25% at 6.0 mW (workload activity); slice and top not measured | [runs/06](runs/06_crossbar_signoff.rst) |
-| Sign-off at every level | SIGNOFF PASS | crossbar FAIL, open on hold (one endpoint) and the record; slice and top not run | [runs/06](runs/06_crossbar_signoff.rst) |
+| Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.25%; slice 0.83% on VSS; top not measured | [runs/06](runs/06_crossbar_signoff.rst) |
+| Sign-off at every level | SIGNOFF PASS | crossbar open only on the record; slice FAIL (slack, clocks, electrical, IR, mutants); top not run | [runs/08](runs/08_partition_signoff.rst) | [runs/06](runs/06_crossbar_signoff.rst) |
 
 ## Use
 
