@@ -37,8 +37,8 @@ The table below gives the state of each part of the hand-off.
 | Four-state reset check, scan shift simulation | Pass on the RTL and on the placed partitions; each fails on its deliberate fault |
 | Early sign-off (`--early`) | PARTIAL (no failure) at every level |
 | Placement | Every level, WNS within -47 ps ([runs/04](runs/04_placement.rst)) |
-| Clock tree, routing, GDS, hand-off views | Crossbar routed to GDS with no router violation, setup +16.1 ps at SS, hold +1.2 ps at FF ([runs/05](runs/05_crossbar_to_gds.rst)); slice in detailed routing; top not started |
-| Full `signoff run` | Crossbar: every check passes but one hold endpoint at FF (-0.7 ps) and the record; its mutant draw, 25 of 30 in that run, reached 26 of 30 with the hotspot run ([runs/06](runs/06_crossbar_signoff.rst)); slice and top not run |
+| Clock tree, routing, GDS, hand-off views | Crossbar routed to GDS with no router violation, setup +16.1 ps at SS, hold +1.2 ps at FF ([runs/05](runs/05_crossbar_to_gds.rst)); slice routed to GDS with no router violation ([runs/08](runs/08_partition_signoff.rst)); top not started |
+| Full `signoff run` | Crossbar open only on the record; slice fails on slack, clocks, electrical, IR and its own mutant draw ([runs/08](runs/08_partition_signoff.rst)); top not run |
 | Flat timing, budget version 2 | Not run |
 
 ## Targets and results
