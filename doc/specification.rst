@@ -833,7 +833,11 @@ own ``scan_out`` is tied to 0. The flow stitches the flops into the chains.
 
 Wide register groups with a common enable (FIFO entries, head buffers, capture
 registers) are clock gated through ``wgr_clock_gate``. Its test enable is
-``scan_en``, so every gated clock runs during shift. ``scan_mode`` is held at 1
+``scan_en``, so every gated clock runs during shift. Narrow groups use enable
+flops on the free clock instead: the slice's 256 in-flight counters of 9 bits
+and bank 0's 256 peer entries of 2 bits each had a gate of their own at first,
+and those 512 small branches split the slice's clock tree into arrival groups
+about 150 ps apart (run 08). ``scan_mode`` is held at 1
 throughout test and is carried to every partition.
 
 The flow's own constraints leave ``scan_en`` and ``scan_mode`` free in both

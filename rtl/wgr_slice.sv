@@ -240,7 +240,6 @@ module wgr_slice
   wgr_slice_inflight u_inflight (
     .clk        (clk),
     .rst_n      (rst_q_n),
-    .scan_en    (scan_en),
     .inc_valid  (inc_valid),
     .inc_node   (inc_node),
     .dec_valid  (send_valid),

@@ -119,18 +119,14 @@ module wgr_slice_bank
     logic [BANK_DEPTH-1:0][PEER_W-1:0] stored_peer;
 
     for (genvar address = 0; address < BANK_DEPTH; address++) begin : g_entry
-      logic              entry_clk;
       logic [PEER_W-1:0] entry_peer;
 
-      wgr_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (sram_write && write_pointer == address),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        entry_peer <= push_peer;
+      // Enable flops on the free clock: a clock gate for each two-bit entry
+      // split the tree into hundreds of small branches (run record 08).
+      always_ff @(posedge clk) begin
+        if (sram_write && write_pointer == address) begin
+          entry_peer <= push_peer;
+        end
       end
 
       assign stored_peer[address] = entry_peer;

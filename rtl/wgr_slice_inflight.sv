@@ -7,7 +7,6 @@ module wgr_slice_inflight
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  scan_en,
 
   // Updates
   input  logic                  inc_valid,
@@ -186,21 +185,18 @@ module wgr_slice_inflight
   for (genvar node = 0; node < NODES; node++) begin : g_node
     logic   inc_hit;
     logic   dec_hit;
-    logic   node_clk;
     count_t node_count;
 
     assign inc_hit = inc_write_high[node / GROUPS] && inc_write_low[node % GROUPS];
     assign dec_hit = dec_write_high[node / GROUPS] && dec_write_low[node % GROUPS];
 
-    wgr_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (inc_hit || dec_hit),
-      .test_enable (scan_en),
-      .gated_clk   (node_clk)
-    );
-
-    always_ff @(posedge node_clk) begin
-      node_count <= (inc_pending_value & {INFLIGHT_W{inc_hit}}) | (dec_write_value & {INFLIGHT_W{dec_hit}});
+    // Enable flops on the free clock: a clock gate for each counter split
+    // the tree into hundreds of small branches that the tree builder could
+    // not balance (run record 08).
+    always_ff @(posedge clk) begin
+      if (inc_hit || dec_hit) begin
+        node_count <= (inc_pending_value & {INFLIGHT_W{inc_hit}}) | (dec_write_value & {INFLIGHT_W{dec_hit}});
+      end
     end
 
     assign count[node] = node_count;
