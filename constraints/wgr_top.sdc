@@ -35,6 +35,10 @@ set_timing_derate -late  $derate_late  -net_delay
 set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
 set_load $port_load [all_outputs]
 
+# The partitions' timing views give their pins no transition limit, so the
+# kit's 320 ps is set for the nets between partitions.
+set_max_transition 320 [current_design]
+
 set core_outside [at_mean_arrival clk]
 set apb_outside  [at_mean_arrival pclk]
 
@@ -124,4 +128,8 @@ if {$sdc_mode eq "flow"} {
   set hold_cycles  [expr {$setup_cycles - 1}]
   set_multicycle_path -setup $setup_cycles -from [get_ports scan_en]
   set_multicycle_path -hold  $hold_cycles  -from [get_ports scan_en]
+
+  # The crossing's 943 ps limit would otherwise take scan_en into the pclk
+  # registers' scan enables, counted from the core tree's mean arrival.
+  set_max_delay $shift_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
 }

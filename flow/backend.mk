@@ -1,26 +1,19 @@
 # ============================================================================
-# backend.mk  --  clock tree, routing and finishing of partitions
+# backend.mk  --  clock tree, routing and finishing of every level
 # ============================================================================
 
-BACKEND_LEVELS := wgr_slice wgr_xbar
+BACKEND_LEVELS := wgr_slice wgr_xbar wgr_top
 
 # ----------------------------------------------------------------------------
 # Settings by stage
 # ----------------------------------------------------------------------------
 # A level's own .mk file may set any of these first.
 
-# Clock tree
-# The slice's 512 clock gates of two to nine flops each need a tree built
-# without padding to the gated branches (cts.tcl). Its flops behind the few
-# large gates are then clocked about 200 ps after the others, so its hold
-# repair takes more buffers than the default fifth of the instance count.
-wgr_slice.CTS_INSERTION_DELAY     ?= 0
-wgr_slice.CTS_GATE_TREE_MIN       ?= 12
-wgr_slice.CTS_HOLD_BUFFER_PERCENT ?= 40
-
 # Routing
+# Detailed routing of the slice took 94 minutes on 4 threads (run 08).
 # Sign-off's own extraction read the crossbar's hold 2 ps worse than the
 # flow's final one, so its repair after global routing keeps 10 ps.
+wgr_slice.ROUTE_THREADS           ?= 8
 wgr_xbar.ROUTE_HOLD_MARGIN        ?= 10
 
 define backend_settings
@@ -42,23 +35,27 @@ $(1).ROUTE_THREADS           ?= 4
 endef
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_settings,$(level))))
 
-CTS_SETTINGS    := $(LIBRARY_SETTINGS) CTS_BUFFER_SIZES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+CTS_SETTINGS    := $(LIBRARY_SETTINGS) CTS_SCRIPT CTS_BUFFER_SIZES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
                    CTS_INSERTION_DELAY CTS_GATE_TREE_MIN CTS_SETUP_MARGIN CTS_HOLD_MARGIN \
                    CTS_HOLD_BUFFER_PERCENT
 ROUTE_SETTINGS  := $(LIBRARY_SETTINGS) ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN \
                    ROUTE_THREADS
-FINISH_SETTINGS := $(LIBRARY_SETTINGS)
+FINISH_SETTINGS := $(LIBRARY_SETTINGS) BLOCK_GDS
 ALL_SETTINGS    += $(filter-out $(LIBRARY_SETTINGS),$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINISH_SETTINGS))
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 # Clock tree, repair against propagated clocks
+cts_script = $(or $($(1).CTS_SCRIPT),flow/cts.tcl)
+block_clocks = $(foreach lef,$($(1).BLOCK_LEFS),$(basename $(lef))_slow_clock.txt)
+
 $(FLOW_DIR)/%/5_1_cts.stamp: $(FLOW_DIR)/%/4_5_timing.odb FORCE
-	$(call stamp,$*,$(FLOW_DIR)/$*/4_5_timing.odb flow/cts.tcl $(call timing_files,$*),$(CTS_SETTINGS))
+	$(call stamp,$*,$(FLOW_DIR)/$*/4_5_timing.odb $(call cts_script,$*) flow/cts_repair.tcl \
+	  $(call block_clocks,$*) $(call timing_files,$*),$(CTS_SETTINGS))
 
 $(FLOW_DIR)/%/5_1_cts.odb: $(FLOW_DIR)/%/5_1_cts.stamp
-	$(call run,$*,5_1_cts,$(OPENROAD) flow/cts.tcl)
+	$(call run,$*,5_1_cts,$(OPENROAD) $(call cts_script,$*))
 
 # Global route and repair
 $(FLOW_DIR)/%/5_2_global_route.stamp: $(FLOW_DIR)/%/5_1_cts.odb FORCE
@@ -85,17 +82,19 @@ $(FLOW_DIR)/%/6_final.def $(FLOW_DIR)/%/6_final.v $(FLOW_DIR)/%/6_final.spef $(F
   $(FLOW_DIR)/%/6_final.odb
 	@test -f $@
 
-# GDS
-$(FLOW_DIR)/%/6_final.gds: $(FLOW_DIR)/%/6_final.odb
+# GDS, with the partitions' own layouts at the top
+$(FLOW_DIR)/%/6_final.gds: $(FLOW_DIR)/%/6_final.odb $$($$*.BLOCK_GDS)
 	$(call run,$*,6_gds,env FINISH_STEP=gds $(OPENROAD) flow/finish.tcl)
 
 # Hand-off views, one corner a session
 define view_rules
 $(FLOW_DIR)/$(1)/views/$(1).lef: $(FLOW_DIR)/$(1)/6_final.odb
 	$$(call run,$(1),6_views_slow,env FINISH_STEP=views VIEW_CORNER=slow $$(OPENROAD) flow/finish.tcl)
+	$$(call run,$(1),6_views_typical,env FINISH_STEP=views VIEW_CORNER=typical $$(OPENROAD) flow/finish.tcl)
 	$$(call run,$(1),6_views_fast,env FINISH_STEP=views VIEW_CORNER=fast $$(OPENROAD) flow/finish.tcl)
 
-$(FLOW_DIR)/$(1)/views/$(1)_slow.lib $(FLOW_DIR)/$(1)/views/$(1)_fast.lib: $(FLOW_DIR)/$(1)/views/$(1).lef
+$(FLOW_DIR)/$(1)/views/$(1)_slow.lib $(FLOW_DIR)/$(1)/views/$(1)_typical.lib \
+$(FLOW_DIR)/$(1)/views/$(1)_fast.lib: $(FLOW_DIR)/$(1)/views/$(1).lef
 	@test -f $$@
 endef
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call view_rules,$(level))))
@@ -103,7 +102,8 @@ $(foreach level,$(BACKEND_LEVELS),$(eval $(call view_rules,$(level))))
 .SECONDARY: $(foreach level,$(BACKEND_LEVELS),$(addprefix $(FLOW_DIR)/$(level)/, \
   5_1_cts.stamp 5_1_cts.odb 5_2_global_route.stamp 5_2_global_route.odb 5_3_detail_route.stamp \
   5_3_detail_route.odb 6_final.stamp 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc \
-  6_final.gds views/$(level).lef views/$(level)_slow.lib views/$(level)_fast.lib))
+  6_final.gds views/$(level).lef views/$(level)_slow.lib views/$(level)_typical.lib \
+  views/$(level)_fast.lib))
 
 # ----------------------------------------------------------------------------
 # Targets by level

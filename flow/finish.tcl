@@ -136,6 +136,11 @@ if {$step eq "gds"} {
   foreach vt $::env(VT) {
     lappend gds_files $platform_dir/gds/asap7sc7p5t_28_[dict get $vt_tags $vt]_220121a.gds
   }
+  if {[info exists ::env(BLOCK_GDS)]} {
+    foreach block_gds $::env(BLOCK_GDS) {
+      lappend gds_files [file normalize $block_gds]
+    }
+  }
   set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
   file delete $level_dir/6_final.gds
   exec klayout -zz \
@@ -157,13 +162,48 @@ if {$step eq "gds"} {
 # ============================================================================
 # With several corners loaded, every view gets the slow clock-to-output.
 if {$step eq "views"} {
+  set corner $::env(VIEW_CORNER)
+
+  # Typical Liberty
+  # The flow's stages time SS and FF only, so the TT views are read here.
+  if {$corner eq "typical"} {
+    foreach vt $::env(VT) {
+      foreach group {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty [glob $nldm_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]
+      }
+    }
+    foreach macro $::env(SYNTH_MACROS) {
+      read_liberty $nldm_dir/$macro.lib
+    }
+    foreach view $::env(BLOCK_LIBS) {
+      read_liberty [string map {CORNER typical} $view]
+    }
+  }
+
   open_stage 6_final.odb
   read_spef $level_dir/6_final.spef
 
-  set corner $::env(VIEW_CORNER)
   file mkdir $view_dir
   if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$::env(TOP).lef
   }
   write_timing_model -library_name $::env(TOP)_$corner $view_dir/$::env(TOP)_$corner.lib
+
+  # Mean flop clock arrival
+  # The timing model gives only the earliest and latest arrival inside the
+  # block, and the top balances the block's mean flop arrival against its
+  # own, from which the port budgets count.
+  set arrival_sum   0.0
+  set arrival_count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set arrival_sum [expr {$arrival_sum + [get_property $pin arrival_max_rise]}]
+    incr arrival_count
+  }
+  set latency [open $view_dir/$::env(TOP)_${corner}_clock.txt w]
+  puts $latency [format "mean_clock_arrival_ps %.1f" [expr {$arrival_sum / $arrival_count}]]
+  puts $latency [format "registers             %d"   $arrival_count]
+  close $latency
 }

@@ -36,10 +36,16 @@ set b      [expr {-2.0 * $margin * ($aspect + 1.0)}]
 set c      [expr {4.0 * $margin * $margin - $core_area}]
 set height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
 set height [expr {round($height / 2.16) * 2.16}]
+# A fixed outline, where the level sets one, keeps the top's floorplan
+# unchanged when the partition's netlist changes.
+if {[info exists ::env(FLOORPLAN_HEIGHT)] && $::env(FLOORPLAN_HEIGHT) ne ""} {
+  set height $::env(FLOORPLAN_HEIGHT)
+}
 set width  [expr {$aspect * $height}]
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um" \
-        $cell_area $macro_area $width $height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, utilization %.1f%%" \
+        $cell_area $macro_area $width $height \
+        [expr {100.0 * ($cell_area + $macro_area) / (($width - 2 * $margin) * ($height - 2 * $margin))}]]
 
 initialize_floorplan \
   -die_area  [list 0 0 $width $height] \

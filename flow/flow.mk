@@ -20,7 +20,7 @@ LIBRARY_SETTINGS   := VT SYNTH_MACROS BLOCK_LEFS BLOCK_LIBS ROUTING_LAYERS CLOCK
 SYNTH_SETTINGS     := DESIGN VT SYNTH_MACROS SYNTH_BLACKBOX SYNTH_CLOCK_PS
 SCAN_SETTINGS      := $(LIBRARY_SETTINGS) SCAN_CHAINS SCAN_BAND
 FLOORPLAN_SETTINGS := $(LIBRARY_SETTINGS) SDC FLOORPLAN_SCRIPT FLOORPLAN_UTIL FLOORPLAN_ASPECT \
-                      FLOORPLAN_MARGIN TOP_EDGE_STRIP TOP_CHANNEL
+                      FLOORPLAN_MARGIN TOP_EDGE_STRIP TOP_CHANNEL FLOORPLAN_HEIGHT
 MACRO_SETTINGS     := MACRO_HALO MACRO_CHANNEL TOP_CHANNEL
 PDN_SETTINGS       := $(LIBRARY_SETTINGS) PDN_SCRIPT MACRO_HALO
 PLACE_SETTINGS     := $(LIBRARY_SETTINGS) SDC PLACE_DENSITY PLACE_PAD PLACE_MAX_FANOUT PLACE_SETUP_MARGIN
@@ -44,10 +44,15 @@ level_env = LEVEL=$(1) TOP=$(1) LEVEL_DIR=$(FLOW_DIR)/$(1) LIB_DIR=$(LIB_DIR) \
 # A stage's stamp holds the hash of its input files and settings, and is
 # rewritten only when that hash changes, so a stage runs again when the
 # content of an input changes and never for a date alone.
+# A setting named in OPTIONAL_SETTINGS enters the hash only where a level
+# sets it, so that adding one leaves the other levels' stamps as they were.
 # $(call stamp,LEVEL,FILES,SETTINGS)
+OPTIONAL_SETTINGS := FLOORPLAN_HEIGHT CTS_SCRIPT BLOCK_GDS
+setting_text = $(if $(filter $(OPTIONAL_SETTINGS),$(2)),$(if $($(1).$(2)),$(2)=$($(1).$(2))),$(2)=$($(1).$(2)))
+
 define stamp
 @mkdir -p $(dir $@)
-@{ sha256sum $(2); echo '$(foreach setting,$(3),$(setting)=$($(1).$(setting)))'; } | sha256sum > $@.new
+@{ sha256sum $(2); echo '$(strip $(foreach setting,$(3),$(call setting_text,$(1),$(setting))))'; } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 

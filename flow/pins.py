@@ -140,16 +140,50 @@ def place_crossbar():
 # ----------------------------------------------------------------------------
 # Router top
 # ----------------------------------------------------------------------------
-# Engines 0 and 1 north, 2 and 3 south, each above or below its slice's
-# engine pins; die-to-die east; APB, clocks, resets and scan west.
+# Each engine pin faces its slice's pin across the edge strip, so that a
+# mirrored slice gets its pins in mirrored order. Die-to-die east; APB,
+# clocks, resets and scan west.
+def block_pin_position(bterm, edge):
+    for iterm in bterm.getNet().getITerms():
+        if iterm.getInst().getMaster().isBlock():
+            box = iterm.getBBox()
+            if edge in ("north", "south"):
+                return (box.xMin() + box.xMax()) // 2
+            return (box.yMin() + box.yMax()) // 2
+    sys.exit(f"pins: {bterm.getName()} reaches no partition pin")
+
+
+def place_facing(bterms, edge):
+    # Neighbouring pins keep TRACK_STEP_MIN tracks apart, as in place_group.
+    layer, grid = tracks(edge)
+    grid = sorted(grid)
+    half_width = int(PIN_WIDTH * dbu / 2)
+    length = int(PIN_LENGTH * dbu)
+    taken = set()
+    for bterm in sorted(bterms, key=lambda bterm: block_pin_position(bterm, edge)):
+        target = block_pin_position(bterm, edge)
+        index = min((index for index in range(len(grid)) if index not in taken),
+                    key=lambda index: abs(grid[index] - target))
+        taken.update(range(index - TRACK_STEP_MIN + 1, index + TRACK_STEP_MIN))
+        position = grid[index]
+        for bpin in list(bterm.getBPins()):
+            odb.dbBPin.destroy(bpin)
+        bpin = odb.dbBPin_create(bterm)
+        if edge == "north":
+            box = (position - half_width, die.yMax() - length, position + half_width, die.yMax())
+        else:
+            box = (position - half_width, die.yMin(), position + half_width, die.yMin() + length)
+        odb.dbBox_create(bpin, layer, *box)
+        bpin.setPlacementStatus("PLACED")
+    print(f"pins: {len(bterms):4d} on the {edge} edge facing their partition pins")
+
+
 def place_top():
-    half = width / 2
-    for number, edge, start, end in ((0, "north", 0, half), (1, "north", half, width),
-                                     (2, "south", 0, half), (3, "south", half, width)):
+    for number, edge in ((0, "north"), (1, "north"), (2, "south"), (3, "south")):
         prefix = f"eng{number}_"
-        place_group(ports(prefix + "in_valid", prefix + "in_ready", prefix + "in_flit[*]",
-                          prefix + "out_valid", prefix + "out_ready", prefix + "out_flit[*]"),
-                    edge, start, end)
+        place_facing(ports(prefix + "in_valid", prefix + "in_ready", prefix + "in_flit[*]",
+                           prefix + "out_valid", prefix + "out_ready", prefix + "out_flit[*]"),
+                     edge)
     place_group(ports("d2d_*"), "east", 0, height)
     place_group(ports("clk", "rst_n", "pclk", "presetn", "apb_*", "scan_*"), "west", 0, height)
 

@@ -25,6 +25,9 @@ wgr_slice.SCAN_BAND        = 10.8
 wgr_slice.FLOORPLAN_SCRIPT = flow/floorplan.tcl
 wgr_slice.FLOORPLAN_UTIL   = 54
 wgr_slice.FLOORPLAN_ASPECT = 2
+# The outline is held at that of run 08 (203.04 x 101.52 um), on which the
+# top's floorplan and channels are built.
+wgr_slice.FLOORPLAN_HEIGHT = 101.52
 wgr_slice.FLOORPLAN_MARGIN = 1.08
 wgr_slice.MACRO_HALO       = 2.0
 wgr_slice.MACRO_CHANNEL    = 10.0

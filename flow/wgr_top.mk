@@ -7,8 +7,11 @@ wgr_top.SDC                = constraints/wgr_top.sdc
 
 # Libraries
 wgr_top.VT                 = RVT LVT
-wgr_top.BLOCK_LEFS         = $(FLOW_DIR)/wgr_slice/wgr_slice.lef $(FLOW_DIR)/wgr_xbar/wgr_xbar.lef
-wgr_top.BLOCK_LIBS         = $(FLOW_DIR)/wgr_slice/wgr_slice_CORNER.lib $(FLOW_DIR)/wgr_xbar/wgr_xbar_CORNER.lib
+# The partitions' views come from their routed databases.
+wgr_top.BLOCK_LEFS         = $(FLOW_DIR)/wgr_slice/views/wgr_slice.lef $(FLOW_DIR)/wgr_xbar/views/wgr_xbar.lef
+wgr_top.BLOCK_LIBS         = $(FLOW_DIR)/wgr_slice/views/wgr_slice_CORNER.lib \
+                             $(FLOW_DIR)/wgr_xbar/views/wgr_xbar_CORNER.lib
+wgr_top.BLOCK_GDS          = $(FLOW_DIR)/wgr_slice/6_final.gds $(FLOW_DIR)/wgr_xbar/6_final.gds
 wgr_top.ROUTING_LAYERS     = M2-M7
 wgr_top.CLOCK_LAYERS       = M4-M7
 
@@ -35,7 +38,15 @@ wgr_top.MACRO_CHANNEL      = 0
 wgr_top.PDN_SCRIPT         = flow/pdn_top.tcl
 
 # Placement
-wgr_top.PLACE_DENSITY      = 0.60
+wgr_top.PLACE_DENSITY      = 0.35
 wgr_top.PLACE_PAD          = 1
 wgr_top.PLACE_MAX_FANOUT   = 16
 wgr_top.PLACE_SETUP_MARGIN = 0
+
+# Clock tree
+wgr_top.CTS_SCRIPT         = flow/cts_top.tcl
+
+# Routing
+# The partitions fill M1 to M6 over their outlines, so the top's signals
+# cross them on M7 and keep M2 to M6 for the channels.
+wgr_top.ROUTE_ADJUSTMENTS  = M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2

@@ -34,6 +34,17 @@ reason = "scan chains are stitched after placement and the clock gates' test ena
 # Hardened partitions; their views come from the partitions' own runs
 [[macro]]
 name = "wgr_slice"
+lef  = "build/flow/wgr_slice/views/wgr_slice.lef"
+gds  = "build/flow/wgr_slice/6_final.gds"
+lib  = { slow = "build/flow/wgr_slice/views/wgr_slice_slow.lib", typical = "build/flow/wgr_slice/views/wgr_slice_typical.lib", fast = "build/flow/wgr_slice/views/wgr_slice_fast.lib" }
 
 [[macro]]
 name = "wgr_xbar"
+lef  = "build/flow/wgr_xbar/views/wgr_xbar.lef"
+gds  = "build/flow/wgr_xbar/6_final.gds"
+lib  = { slow = "build/flow/wgr_xbar/views/wgr_xbar_slow.lib", typical = "build/flow/wgr_xbar/views/wgr_xbar_typical.lib", fast = "build/flow/wgr_xbar/views/wgr_xbar_fast.lib" }
+
+[files]
+synth = "build/flow/wgr_top/1_synth.v"
+odb   = "build/flow/wgr_top/6_final.odb"
+gds   = "build/flow/wgr_top/6_final.gds"
