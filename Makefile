@@ -6,7 +6,8 @@ SHELL   := /bin/bash
 LEVELS  := wgr_slice wgr_xbar wgr_top
 THREADS ?= 4
 
-.PHONY: all ci test model signoff clean xcheck xcheck-bad designs scan-shift-bad picture
+.PHONY: all ci test model signoff clean xcheck xcheck-bad designs scan-shift-bad scan-shift-top \
+        scan-shift-top-bad picture flat-timing flat-timing-bad
 
 all: ci
 
@@ -58,6 +59,25 @@ xcheck-bad:
 	test $$? -eq 1
 
 # ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+# FLAT_TIMING_ARGS may name other run folders, such as
+# --run wgr_slice=build/signoff-wgr_slice.
+FLAT_TIMING_ARGS ?=
+
+flat-timing:
+	python3 scripts/flat_timing.py --out build/flat_timing $(FLAT_TIMING_ARGS)
+
+# Must fail: one slice copy read with a SPEF cut short after one net
+flat-timing-bad:
+	output=$$(python3 scripts/flat_timing.py --out build/flat_timing_bad --corners SS --modes func \
+	            --spef u_slice2=tests/cases/flat_timing_one_net.spef $(FLAT_TIMING_ARGS)); \
+	status=$$?; \
+	echo "$$output"; \
+	test $$status -eq 1 && \
+	  echo "$$output" | tail -n 1 | grep -q "^FLAT TIMING FAIL .*nets without parasitics, by driver: u_slice2 [0-9]"
+
+# ----------------------------------------------------------------------------
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
 scan-shift-%:
@@ -70,6 +90,29 @@ scan-shift-bad:
 	  openroad -python -no_init -no_splash -exit tests/cases/scan_break_enable.py
 	python3 scripts/scan_shift.py wgr_slice build/scan/bad/broken.odb --out build/scan/bad/run; \
 	test $$? -eq 1
+
+# The partitions are black boxes in the top's database, so the assembled
+# chains take each partition's routed netlist beside it. Icarus keeps four
+# states and takes about half an hour here. Verilator takes ten minutes on
+# four cores and counts a bit as unknown where two runs from different
+# random values disagree.
+SCAN_TOP_DB         ?= build/flow/wgr_top/6_final.odb
+SCAN_SLICE_NETLIST  ?= build/flow/wgr_slice/6_final.v
+SCAN_XBAR_NETLIST   ?= build/flow/wgr_xbar/6_final.v
+SCAN_SIMULATOR      ?= icarus
+SCAN_TOP            = python3 scripts/scan_shift.py wgr_top $(SCAN_TOP_DB) --simulator $(SCAN_SIMULATOR) \
+                      --jobs $(THREADS) --block wgr_slice=$(SCAN_SLICE_NETLIST)
+
+scan-shift-top:
+	$(SCAN_TOP) --block wgr_xbar=$(SCAN_XBAR_NETLIST) --out build/scan/top
+
+# Must fail on exactly one chain: one crossbar scan flop's enable tied low
+scan-shift-top-bad:
+	mkdir -p build/scan/top_bad
+	python3 tests/cases/scan_top_break_enable.py $(SCAN_XBAR_NETLIST) build/scan/top_bad/wgr_xbar.v
+	$(SCAN_TOP) --block wgr_xbar=build/scan/top_bad/wgr_xbar.v --out build/scan/top_bad/run \
+	  | tee build/scan/top_bad/verdict.log; \
+	test $${PIPESTATUS[0]} -eq 1 && grep -q "^SCAN FAIL 1 of " build/scan/top_bad/verdict.log
 
 # ----------------------------------------------------------------------------
 # Layout picture of the documents

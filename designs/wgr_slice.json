@@ -61,6 +61,7 @@
       "+test=ordered",
       "+test=stall",
       "+test=counters",
+      "+test=boundary",
       "+test=link",
       "+test=core_reset",
       "+test=apb",

@@ -4,12 +4,19 @@
 
 import json
 import os
+import re
 import sys
 
 from openroad import Design, Tech
 
 database = os.environ["SCAN_DB"]
 out_dir = os.environ["SCAN_OUT"]
+
+BLOCK_SCAN_INPUT = re.compile(r"^scan_in\[(\d+)\]$")
+
+# Hold repair on a routed level strings up to 17 buffers into one shift
+# path, so the walk between two chain stages goes this deep.
+STAGE_DEPTH = 256
 
 tech = Tech()
 design = Design(tech)
@@ -24,7 +31,7 @@ def next_stage(net, target):
     # Scan inputs and the target port reached through buffers and inverters
     found = []
     frontier = [(net, 0)]
-    for _ in range(8):
+    for _ in range(STAGE_DEPTH):
         following = []
         for current, inversions in frontier:
             if any(term.getName() == target for term in current.getBTerms()):
@@ -35,13 +42,18 @@ def next_stage(net, target):
                 inst = iterm.getInst()
                 master = inst.getMaster().getName()
                 pin = iterm.getMTerm().getName()
+                block_input = BLOCK_SCAN_INPUT.match(pin)
                 if master.startswith("SDF") and pin == "SI":
                     found.append((inst, "QN", inversions))
+                elif inst.getMaster().isBlock() and block_input:
+                    found.append((inst, f"scan_out[{block_input[1]}]", inversions))
                 elif master.startswith(("BUF", "HB", "INV")):
                     output = inst.findITerm("Y").getNet()
                     if output is not None:
                         following.append((output, inversions + master.startswith("INV")))
         frontier = following
+        if not frontier:
+            break
     return found
 
 
@@ -55,6 +67,7 @@ for bterm in block.getBTerms():
     net = bterm.getNet()
     flops = 0
     inversions = 0
+    blocks = []
     status = "open"
     while net is not None:
         stages = next_stage(net, target)
@@ -66,13 +79,18 @@ for bterm in block.getBTerms():
         if inst is None:
             status = "closed"
             break
-        flops += 1
-        inversions += 1
+
+        # A hardened block passes the chain on from its own scan ports
+        if inst.getMaster().isBlock():
+            blocks.append([inst.getName(), inst.getMaster().getName(), int(output[len("scan_out["):-1])])
+        else:
+            flops += 1
+            inversions += 1
         net = inst.findITerm(output).getNet()
-        if flops > 100000:
+        if flops + len(blocks) > 100000:
             status = "loop"
             break
-    chains[number] = {"flops": flops, "inversions": inversions, "status": status}
+    chains[number] = {"flops": flops, "inversions": inversions, "blocks": blocks, "status": status}
 
 with open(f"{out_dir}/chains.json", "w") as listing:
     json.dump(chains, listing, indent=2, sort_keys=True)

@@ -134,24 +134,28 @@ module wgr_tb;
   logic [3:0][7:0][7:0]  source_nodes;
   logic [3:0][31:0]      source_quota;
   logic [3:0]            source_sweep;
+  logic [3:0]            source_interleave;
+  logic [3:0]            source_in_turn;
   logic [3:0][31:0]      source_accepted;
   logic [3:0][6:0]       sink_percent;
   logic [3:0]            sink_hold;
 
   for (genvar engine = 0; engine < 4; engine++) begin : g_engine
     wgr_tb_source #(.PRODUCER(engine)) u_source (
-      .clk         (clk),
-      .run         (source_run[engine]),
-      .gap_percent (source_gap[engine]),
+      .clk              (clk),
+      .run              (source_run[engine]),
+      .gap_percent      (source_gap[engine]),
       .withdraw_percent (source_withdraw[engine]),
-      .node_count  (source_count[engine]),
-      .nodes       (source_nodes[engine]),
-      .quota       (source_quota[engine]),
-      .sweep       (source_sweep[engine]),
-      .valid       (in_valid[engine]),
-      .flit        (in_flit[engine]),
-      .ready       (in_ready[engine]),
-      .accepted    (source_accepted[engine])
+      .node_count       (source_count[engine]),
+      .nodes            (source_nodes[engine]),
+      .quota            (source_quota[engine]),
+      .sweep            (source_sweep[engine]),
+      .interleave       (source_interleave[engine]),
+      .in_turn          (source_in_turn[engine]),
+      .valid            (in_valid[engine]),
+      .flit             (in_flit[engine]),
+      .ready            (in_ready[engine]),
+      .accepted         (source_accepted[engine])
     );
 
     wgr_tb_sink #(.ENGINE(engine)) u_sink (
@@ -318,6 +322,8 @@ module wgr_tb;
     source_nodes        = '0;
     source_quota        = '0;
     source_sweep        = '0;
+    source_interleave   = '0;
+    source_in_turn      = '0;
     sink_percent        = {4{7'd100}};
     sink_hold           = '0;
     peer_reset          = 1'b1;
@@ -1420,6 +1426,80 @@ module wgr_tb;
     if (!status[STATUS_ROUTER_IDLE]) fail("STATUS shows the router busy after the sweep of the cleared map");
   endtask
 
+  // Sweep order that visits each group of sixteen nodes in turn
+  function automatic int interleaved_node(logic [31:0] index);
+    return int'({index[3:0], index[7:4]});
+  endfunction
+
+  // Slice 0 homes every node on engine 1. With engine 1 stopped, the first records fill the path behind
+  // bank 1 and leave it, and the rest fill the bank. Engine 1 then takes records from slice 0 and the
+  // other die in turn, so bank 1 is read every other cycle and ingress keeps it full: each node's second
+  // record enters before its first leaves. Bank order decides what is left when engine 1 stops again, and
+  // every count is read back against the records still in bank 1.
+  localparam int PATH_RECORDS  = 32;
+  localparam int SWEEP_RECORDS = 512;
+  localparam int DRAIN_CYCLES  = 60;
+
+  task automatic read_held_counts();
+    logic [31:0] pressure;
+    logic [31:0] start;
+    logic [31:0] last;
+    int          passed;
+    int          held;
+    int          expected [256];
+
+    // Path behind bank 1
+    sink_hold[1]         = 1'b1;
+    start                = source_accepted[0];
+    source_sweep[0]      = 1'b1;
+    source_interleave[0] = 1'b1;
+    source_gap[0]        = '0;
+    source_quota[0]      = start + PATH_RECORDS;
+    source_run[0]        = 1'b1;
+    for (int waited = 0; source_accepted[0] < source_quota[0] && waited < 200; waited++) cycles(1);
+    if (source_accepted[0] < source_quota[0]) fail("engine 0 stopped short in the records that fill the path behind bank 1");
+    cycles(100);
+    read_register(pressure_address(1), pressure);
+    if (pressure == 0 || pressure > PATH_RECORDS) fail($sformatf("%0d records for a stopped engine left bank 1 holding %0d", PATH_RECORDS, pressure));
+    passed = PATH_RECORDS - int'(pressure);
+    last   = start + 32'(passed + SWEEP_RECORDS);
+
+    // Bank 1 full, then kept full while it drains
+    peer_stream(4'b0010, 0);
+    source_quota[0] = last;
+    for (int waited = 0; source_accepted[0] < start + 32'(passed + 256) && waited < 1000; waited++) cycles(1);
+    cycles(20);
+    sink_hold[1] = 1'b0;
+    for (int waited = 0; source_accepted[0] < last && waited < 3000; waited++) cycles(1);
+    if (source_accepted[0] < last) fail("engine 0 stopped short in a sweep through a full bank 1");
+    stop_traffic();
+    source_sweep[0]      = 1'b0;
+    source_interleave[0] = 1'b0;
+    cycles(DRAIN_CYCLES);
+    sink_hold[1] = 1'b1;
+    cycles(100);
+
+    // Records left in bank 1, the newest of the sweep
+    read_register(pressure_address(1), pressure);
+    held = int'(pressure);
+    if (held == 0 || held > 256) fail($sformatf("bank 1 holds %0d records after a sweep and %0d cycles of drain", held, DRAIN_CYCLES));
+    expected = '{default: 0};
+    for (int index = 0; index < held; index++) expected[interleaved_node(last - 32'(index + 1))]++;
+    $display("in-flight readback: %0d records passed, %0d held", passed, held);
+
+    // Every count, each read starting as the one before ends
+    for (int node = 0; node < 256; node++) begin
+      logic [31:0] count;
+      logic        error;
+      apb(1'b0, inflight_address(0, node), 32'd0, count, error, 16, 1'b1);
+      if (error || count != 32'(expected[node])) begin
+        fail($sformatf("in-flight count of node %0d with bank 1 held reads %08h (error %0d), expected %0d", node, count, error, expected[node]));
+      end
+    end
+    sink_hold[1] = 1'b0;
+    wait_delivered(2000, "the in-flight readback");
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] data;
     logic        error;
@@ -1516,6 +1596,7 @@ module wgr_tb;
     sweep_nodes(4'b0001, 513, 0);
     peer_stream(4'b0010, 0);
     sweep_full_banks(4'b0001, 1);
+    read_held_counts();
   endtask
 
   // ==========================================================================
@@ -1804,6 +1885,155 @@ module wgr_tb;
   endtask
 
   // ==========================================================================
+  // Test: in-flight limit and the idle boundary
+  // ==========================================================================
+
+  localparam int  LIMIT_NODE     = 64;
+  localparam int  PASSING_NODE   = 200;
+  localparam int  BURST_LENGTH   = 8;
+  localparam int  PROBE_NODE     = 30;
+  localparam int  PROBE_OFFSETS  = 32;
+  localparam real PHASE_EARLIEST = 0.2;
+  localparam real PHASE_LATEST   = 0.4;
+
+  // Rising clk edge times, for the phase at which an APB access starts
+  realtime clk_rise_time;
+  int      ready_gaps;
+  logic    count_gaps;
+
+  initial begin
+    clk_rise_time = 0.0;
+    ready_gaps    = 0;
+    count_gaps    = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+    if (count_gaps && in_valid[0] && !in_ready[0]) ready_gaps++;
+  end
+
+  // Engine 0 sends records of the passing node at full rate, with one of the limit node at a position
+  task automatic send_burst(int position, int length);
+    logic [31:0] first;
+    first = source_accepted[0];
+    for (int slot = 0; slot < 8; slot++) source_nodes[0][slot] = 8'(PASSING_NODE);
+    source_nodes[0][(first + 32'(position)) % 8] = 8'(LIMIT_NODE);
+    source_count[0]   = 4'd8;
+    source_in_turn[0] = 1'b1;
+    source_gap[0]     = '0;
+    source_quota[0]   = first + 32'(length);
+    ready_gaps        = 0;
+    count_gaps        = 1'b1;
+    source_run[0]     = 1'b1;
+    for (int waited = 0; source_accepted[0] < source_quota[0] && waited < 40; waited++) cycles(1);
+    count_gaps = 1'b0;
+  endtask
+
+  // One record from engine 1 to engine 0, offered a number of cycles after a STATUS read starts. The read
+  // starts on a pclk falling edge in one band of clk phase (ns after a rising clk edge), so that its
+  // request always crosses into the clk domain on the same edge and STATUS is sampled a fixed number of
+  // cycles after the start. Without the band the sample point shifts by a cycle from one read to the next,
+  // and a sweep can step over a single cycle in which a record goes unseen.
+  task automatic probe_status(int offset, output logic busy);
+    logic [31:0] status;
+    logic        error;
+    do @(negedge pclk); while ($realtime - clk_rise_time < PHASE_EARLIEST || $realtime - clk_rise_time > PHASE_LATEST);
+    fork
+      apb(1'b0, REG_STATUS, 32'd0, status, error, 16, 1'b1);
+      begin
+        repeat (offset) @(negedge clk);
+        source_quota[1] = source_accepted[1] + 1;
+        source_run[1]   = 1'b1;
+      end
+    join
+    if (error) fail("a STATUS read ended with pslverr");
+    busy = !status[STATUS_ROUTER_IDLE];
+    wait_delivered(300, "a record sent during a STATUS read");
+    source_run[1] = 1'b0;
+  endtask
+
+  task automatic test_boundary();
+    logic [PROBE_OFFSETS-1:0] busy;
+    logic [31:0]              accepted;
+    int                       first;
+    int                       last;
+    logic [31:0]              count;
+
+    start_router(1'b0);
+    write_register(node_slice_address(0, LIMIT_NODE), 32'd1);
+    write_register(node_slice_address(0, PASSING_NODE), 32'd3);
+    u_score.set_route(0, LIMIT_NODE, 1);
+    u_score.set_route(0, PASSING_NODE, 3);
+    u_score.set_route(1, PROBE_NODE, 0);
+    enable_routing();
+    wait_link();
+
+    // ROUTER_IDLE is low in every cycle in which the record is inside, so the offsets at which a read sees
+    // the router busy form one run
+    source_nodes[1] = {8{8'(PROBE_NODE)}};
+    source_count[1] = 4'd1;
+    for (int offset = 0; offset < PROBE_OFFSETS; offset++) probe_status(offset, busy[offset]);
+    first = -1;
+    last  = -1;
+    for (int offset = 0; offset < PROBE_OFFSETS; offset++) begin
+      if (busy[offset] && first < 0) first = offset;
+      if (busy[offset]) last = offset;
+    end
+    $display("STATUS reads busy at offsets %b", busy);
+    if (first <= 0 || last >= PROBE_OFFSETS - 1) begin
+      fail($sformatf("STATUS reads busy at offsets %0d to %0d, not inside 1 to %0d", first, last, PROBE_OFFSETS - 2));
+    end
+    for (int offset = first; offset <= last && first >= 0; offset++) begin
+      if (!busy[offset]) fail($sformatf("STATUS reads the router idle with a record inside (offset %0d, busy from %0d to %0d)", offset, first, last));
+    end
+
+    // Limit node at 510 in banks 1 and 2, behind a crossbar input full of records for stopped engines
+    sink_hold[1] = 1'b1;
+    sink_hold[2] = 1'b1;
+    insert_records(0, LIMIT_NODE, 200);
+    cycles(100);
+    read_register(inflight_address(0, LIMIT_NODE), count);
+    if (count == 0 || count > 200) fail($sformatf("200 records for a stopped engine left an in-flight count of %0d", count));
+    insert_records(0, LIMIT_NODE, 256 - int'(count));
+    cycles(50);
+    expect_register(inflight_address(0, LIMIT_NODE), 32'd256, "in-flight count with 256 records in bank 1");
+    write_register(node_slice_address(0, LIMIT_NODE), 32'd2);
+    u_score.set_route(0, LIMIT_NODE, 2);
+    insert_records(0, LIMIT_NODE, 254);
+    cycles(50);
+    expect_register(inflight_address(0, LIMIT_NODE), 32'd510, "in-flight count one below the limit");
+
+    // A record that finds 510 commits without a wait, right behind one of another node
+    send_burst(3, BURST_LENGTH);
+    source_run[0] = 1'b0;
+    if (source_accepted[0] != source_quota[0] || ready_gaps != 0) begin
+      fail($sformatf("a burst with one record at count 510 took %0d of %0d records with %0d cycles of eng0_in_ready low",
+                     source_accepted[0] + BURST_LENGTH - source_quota[0], BURST_LENGTH, ready_gaps));
+    end
+    cycles(50);
+    expect_register(inflight_address(0, LIMIT_NODE), 32'd511, "in-flight count at the limit");
+    expect_register(inflight_address(0, PASSING_NODE), 32'(BURST_LENGTH - 1), "in-flight count of the passing node");
+
+    // At 511 the record waits with the records behind it
+    send_burst(0, BURST_LENGTH);
+    cycles(100);
+    accepted = source_accepted[0];
+    cycles(100);
+    if (source_accepted[0] != accepted || accepted >= source_quota[0]) fail("ingress took records behind one whose node's in-flight counter was at 511");
+    expect_register(inflight_address(0, LIMIT_NODE), 32'd511, "in-flight count while a record waits at the limit");
+    expect_register(inflight_address(0, PASSING_NODE), 32'(BURST_LENGTH - 1), "in-flight count of a node behind the waiting record");
+
+    // Both engines take records again
+    sink_hold = '0;
+    for (int waited = 0; source_accepted[0] < source_quota[0] && waited < 2000; waited++) cycles(1);
+    source_in_turn[0] = 1'b0;
+    finish_traffic("the in-flight limit");
+    wait_status(STATUS_ROUTER_IDLE, 1'b1, 30, "after the in-flight limit");
+    expect_register(inflight_address(0, LIMIT_NODE), 32'd0, "in-flight count of the limit node after draining");
+    expect_register(inflight_address(0, PASSING_NODE), 32'd0, "in-flight count of the passing node after draining");
+  endtask
+
+  // ==========================================================================
   // Test: random mixed traffic with configuration accesses
   // ==========================================================================
 
@@ -1878,7 +2108,7 @@ module wgr_tb;
   // Run
   // ==========================================================================
 
-  localparam longint WATCHDOG_CYCLES = 60000;
+  localparam longint WATCHDOG_CYCLES = 90000;
 
   task automatic conclude();
     u_score.check_all_arrived();
@@ -1904,6 +2134,7 @@ module wgr_tb;
       "apb":        test_apb();
       "random":     test_random();
       "hotspot":    test_hotspot();
+      "boundary":   test_boundary();
       default:      fail($sformatf("no test named %s", test));
     endcase
     conclude();

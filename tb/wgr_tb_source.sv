@@ -15,6 +15,8 @@ module wgr_tb_source
   input  logic [7:0][7:0]  nodes,
   input  logic [31:0]      quota,
   input  logic             sweep,
+  input  logic             interleave,
+  input  logic             in_turn,
   output logic             valid,
   output logic [127:0]     flit,
   input  logic             ready,
@@ -38,6 +40,7 @@ module wgr_tb_source
     logic [31:0] draw;
     logic [31:0] pick;
     logic [3:0]  choices;
+    logic [7:0]  node;
 
     count        = accepted + 32'(valid && ready);
     draw         = shuffle(random_state);
@@ -45,13 +48,24 @@ module wgr_tb_source
     random_state <= pick;
     choices      = (node_count == 4'd0) ? 4'd1 : node_count;
 
+    // Node of the next record
+    if (sweep && interleave) begin
+      node = {count[3:0], count[7:4]};
+    end else if (sweep) begin
+      node = 8'(count);
+    end else if (in_turn) begin
+      node = nodes[count % 32'(choices)];
+    end else begin
+      node = nodes[pick % 32'(choices)];
+    end
+
     // An engine may take back a record that has not been transferred
     if (valid && !ready && (draw >> 16) % 100 < 32'(withdraw_percent)) begin
       valid <= 1'b0;
     end else if (valid && ready || !valid) begin
       if (run && count < quota && draw % 100 >= 32'(gap_percent)) begin
         valid <= 1'b1;
-        flit  <= make_flit(PRODUCER, int'(count), sweep ? 8'(count) : nodes[pick % 32'(choices)]);
+        flit  <= make_flit(PRODUCER, int'(count), node);
       end else begin
         valid <= 1'b0;
       end
