@@ -133,3 +133,25 @@ if {$sdc_mode eq "flow"} {
   # registers' scan enables, counted from the core tree's mean arrival.
   set_max_delay $shift_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
 }
+
+# ----------------------------------------------------------------------------
+# Scan data
+# ----------------------------------------------------------------------------
+# The partitions' timing views time scan_in against clk whatever scan_en
+# holds, and the core scan_out ports carry the last chain flop's Q in every
+# mode. Proof that these exceptions are safe: a partition's scan_out is
+# driven by its chain's last flop and loads only the next partition's
+# scan_in or a top chain flop's SI, and scan_in reaches only SI pins. With
+# scan_en at 0 every scan flop takes D, so in func nothing is captured
+# through these pins, and the tester strobes scan_out only in shift. In
+# shift every clock runs at the 10 ns shift period, which the shift mode
+# times in full, so the other modes time these paths over that period and
+# keep the hold check at the launch edge.
+set partition_scan_pins [get_pins {u_slice*/scan_in[*] u_xbar/scan_in[*]}]
+if {$sdc_mode ne "shift"} {
+  set scan_cycles [expr {$shift_period / $core_period}]
+  set_multicycle_path -setup $scan_cycles                -through $partition_scan_pins
+  set_multicycle_path -hold  [expr {$scan_cycles - 1}]   -through $partition_scan_pins
+  set_multicycle_path -setup $scan_cycles                -to      $core_scan_outputs
+  set_multicycle_path -hold  [expr {$scan_cycles - 1}]   -to      $core_scan_outputs
+}

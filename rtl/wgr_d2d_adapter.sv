@@ -70,7 +70,6 @@ module wgr_d2d_adapter
   logic                            rx_pin_valid;
   logic [PEER_W-1:0]               rx_pin_dest;
   logic [FLIT_W-1:0]               rx_pin_flit;
-  logic                            rx_pin_clk;
   logic                            rx_stage_valid;
   logic [PEER_W-1:0]               rx_stage_dest;
   logic [FLIT_W-1:0]               rx_stage_flit;
@@ -179,14 +178,10 @@ module wgr_d2d_adapter
   end
 
   // Flit stages
-  wgr_clock_gate u_rx_pin_gate (
-    .clk         (clk),
-    .enable      (d2d_rx_valid),
-    .test_enable (scan_en),
-    .gated_clk   (rx_pin_clk)
-  );
-
-  always_ff @(posedge rx_pin_clk) begin
+  // The pin stage captures on every edge and is read only behind
+  // rx_pin_valid. A clock gate enabled straight from d2d_rx_valid left the
+  // input no time, because the gate is clocked well ahead of the flops.
+  always_ff @(posedge clk) begin
     rx_pin_dest <= d2d_rx_dest;
     rx_pin_flit <= d2d_rx_flit;
   end
