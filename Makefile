@@ -7,6 +7,7 @@ LEVELS  := wgr_slice wgr_xbar wgr_top
 THREADS ?= 4
 
 .PHONY: all ci test model signoff clean xcheck xcheck-bad designs scan-shift-bad scan-shift-top \
+        bumps bumps-check bumps-check-bad \
         scan-shift-top-bad picture flat-timing flat-timing-bad
 
 all: ci
@@ -38,14 +39,36 @@ designs:
 signoff:
 	status=0; \
 	for level in wgr_xbar wgr_slice wgr_top; do \
-	  $(MAKE) gds-$$level THREADS=$(THREADS) && \
-	    signoff run signoff/$$level.toml -j 8 --out build/signoff/$$level || status=1; \
+	  $(MAKE) handoff-$$level THREADS=$(THREADS) || status=1; \
 	done; \
-	$(MAKE) xcheck xcheck-bad scan-shift-bad || status=1; \
+	$(MAKE) bumps-check bumps-check-bad || status=1; \
+	for level in wgr_xbar wgr_slice wgr_top; do \
+	  signoff run signoff/$$level.toml -j 8 --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) flat-timing flat-timing-bad || status=1; \
+	$(MAKE) xcheck xcheck-bad scan-shift-bad scan-shift-top scan-shift-top-bad || status=1; \
 	for level in wgr_xbar wgr_slice; do \
 	  $(MAKE) scan-shift-$$level || status=1; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Supply bumps of the top
+# ----------------------------------------------------------------------------
+# signoff/wgr_top_power.toml holds the feed points under the top's bumps,
+# written from its power grid.
+BUMPS := openroad -python -no_init -no_splash -exit scripts/bumps.py
+
+bumps: build/flow/wgr_top/3_4_pdn.odb
+	$(BUMPS)
+
+bumps-check: build/flow/wgr_top/3_4_pdn.odb
+	$(BUMPS) --check
+
+# Must fail: a partition's grid has no M9 straps to put bumps on
+bumps-check-bad: build/flow/wgr_xbar/3_4_pdn.odb
+	$(BUMPS) --check --odb build/flow/wgr_xbar/3_4_pdn.odb 2>&1 | tee build/bumps_bad.log; \
+	test $${PIPESTATUS[0]} -ne 0 && grep -q "^bumps: no M9 straps on VDD" build/bumps_bad.log
 
 # ----------------------------------------------------------------------------
 # Four-state check after reset

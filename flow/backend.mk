@@ -10,10 +10,12 @@ BACKEND_LEVELS := wgr_slice wgr_xbar wgr_top
 # A level's own .mk file may set any of these first.
 
 # Routing
-# Detailed routing of the slice took 94 minutes on 4 threads (run 08).
-# Sign-off's own extraction read the crossbar's hold 2 ps worse than the
-# flow's final one, so its repair after global routing keeps 10 ps.
+# Detailed routing of the slice took 94 minutes on 4 threads (run 08), and
+# the top's first pass alone 34 minutes. Sign-off's own extraction read the
+# crossbar's hold 2 ps worse than the flow's final one, so its repair after
+# global routing keeps 10 ps.
 wgr_slice.ROUTE_THREADS           ?= 8
+wgr_top.ROUTE_THREADS             ?= 8
 wgr_xbar.ROUTE_HOLD_MARGIN        ?= 10
 
 define backend_settings

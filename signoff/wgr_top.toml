@@ -1,5 +1,5 @@
 # Crawfish-WGR router top: sign-off configuration
-include = "signoff/wgr_top.limits.toml"
+include = ["signoff/wgr_top.limits.toml", "signoff/wgr_top_power.toml"]
 design  = "design.json"
 
 [[mode]]
