@@ -8,7 +8,7 @@ THREADS ?= 4
 
 .PHONY: all ci test model signoff clean xcheck xcheck-bad designs scan-shift-bad scan-shift-top \
         bumps bumps-check bumps-check-bad \
-        scan-shift-top-bad picture flat-timing flat-timing-bad
+        scan-shift-top-bad picture pictures flat-timing flat-timing-bad
 
 all: ci
 
@@ -148,6 +148,13 @@ doc/images/wgr_top_placed.png: build/flow/wgr_top/4_5_timing.odb build/flow/wgr_
 	klayout -zz -r scripts/placement_picture.py -rd boxes=build/picture/top.boxes -rd out=$@ -rd width=720
 
 picture: doc/images/wgr_top_placed.png
+
+# Routed layouts, drawn from each level's GDS with M2 to M9 shown
+doc/images/%_routed.png: build/flow/%/6_final.gds scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd gds=$< \
+	  -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@ -rd width=600
+
+pictures: picture $(foreach level,$(LEVELS),doc/images/$(level)_routed.png)
 
 clean:
 	rm -rf build/*

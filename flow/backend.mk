@@ -9,6 +9,12 @@ BACKEND_LEVELS := wgr_slice wgr_xbar wgr_top
 # ----------------------------------------------------------------------------
 # A level's own .mk file may set any of these first.
 
+# Clock tree
+# The top's engine and die-to-die inputs need hold buffers against its
+# 1.1 ns tree, and a fifth of its instances left flop paths unrepaired in
+# run 10's first pass.
+wgr_top.CTS_HOLD_BUFFER_PERCENT   ?= 60
+
 # Routing
 # Detailed routing of the slice took 94 minutes on 4 threads (run 08), and
 # the top's first pass alone 34 minutes. Sign-off's own extraction read the

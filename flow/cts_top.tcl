@@ -10,6 +10,15 @@ set block  [ord::get_db_block]
 set vt_tag [string map {VT ""} [lindex $::env(VT) 0]]
 
 # ----------------------------------------------------------------------------
+# Constants
+# ----------------------------------------------------------------------------
+# Synthesis leaves one tie cell of each kind for the whole top, whose nets
+# then cross the die to the partitions' slice_id and strap pins (1 ns of
+# transition in run 10's first pass), so each load gets a tie cell beside it.
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_$vt_tag/H
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_$vt_tag/L
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 # The partitions' clock pins are macro sinks whose Liberty views carry their
@@ -82,7 +91,8 @@ foreach inst [$block getInsts] {
     if {$early < 10.0 || $count == $delay_limit} {
       break
     }
-    insert_buffer -buffer_cell $delay_cell -load_pins $clock_pin -location $location
+    insert_buffer -buffer_cell $delay_cell -load_pins $clock_pin -location $location \
+      -buffer_name clock_delay_[$inst getName]_$count -net_name clock_delay_[$inst getName]_$count
   }
   puts [format "cts: %s %d delay buffers, mean flop arrival %.1f ps before the top's %.1f ps" \
           [$inst getName] $count $early $top_mean]

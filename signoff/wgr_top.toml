@@ -48,3 +48,37 @@ lib  = { slow = "build/flow/wgr_xbar/views/wgr_xbar_slow.lib", typical = "build/
 synth = "build/flow/wgr_top/1_synth.v"
 odb   = "build/flow/wgr_top/6_final.odb"
 gds   = "build/flow/wgr_top/6_final.gds"
+
+# Register map
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset within a word is ignored (interface, APB port table)"
+
+# APB to core handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["apb_req", "apb_ack", "core_active"]
+reason = "request and acknowledge of the four-phase APB handshake, and the core's busy flag read by STATUS, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.meta"]
+reason = "core reset, asserted and released through the core's reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset_sync.meta"]
+reason = "APB reset, asserted and released through the pclk reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["apb_req_write", "apb_req_wdata", "apb_req_addr"]
+reason = "request fields held in the pclk domain from before the request rises until the acknowledge returns, and loaded in the core domain behind the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["apb_ack_rdata"]
+reason = "read data held in the core domain from before the acknowledge rises until the request falls, and loaded into apb_prdata behind the synchronised acknowledge"
