@@ -1,4 +1,18 @@
 name,figure,value
+wgr_slice,bench_credit_loop_cycles,5
+wgr_slice,bench_port_rate_pct,100
+wgr_slice,cell_area_um2,5923.88
+wgr_slice,core_area_um2,19959.4
+wgr_slice,die_area_um2,20612.6
+wgr_slice,excepted_endpoints,0
+wgr_slice,exceptions,4
+wgr_slice,hold_slack_ns,-0.000647
+wgr_slice,period_ns,0.943
+wgr_slice,power_mw,39.9156
+wgr_slice,setup_slack_ns,-0.01208
+wgr_slice,synth_cells,27416
+wgr_slice,timed_endpoints,30310
+wgr_slice,wire_length_um,379657
 wgr_xbar,bench_credit_loop_cycles,5
 wgr_xbar,bench_port_rate_pct,100
 wgr_xbar,cell_area_um2,2889.6
