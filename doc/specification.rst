@@ -580,6 +580,13 @@ budget counts from the mean clock arrival, and the top's clock tree limits the
 skew between the registers on either side of a partition boundary. ``pclk`` enters
 at the west edge and drives only the APB front end.
 
+Each partition's hand-off views give its earliest and latest internal clock
+arrival, and a small file beside them gives its mean flop arrival at SS. The
+top's tree builder balances a partition pin to the latest flop inside, so the
+top's tree then delays each partition pin with buffers until the partition's
+mean flop arrival meets the top's own mean. In run 10 the partitions' means
+lie within 18.5 ps of the top's mean of 1,104 ps at SS.
+
 8.3 Clock-domain crossings
 --------------------------
 
