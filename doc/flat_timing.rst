@@ -180,9 +180,9 @@ paths about 50 s, and block hold with the slice ports about 100 s.
 7 Status
 ========
 
-The top is not yet routed. Until it is, the check has been run only on
-development inputs: the partitions' sign-off outputs, a top netlist written
-from the placed top database and top parasitics estimated from placement,
-with no clock tree at the top. The figures of those runs are not a record.
-They show only that the check runs, reads every level and fails where it
-should.
+The check was first run on development inputs (a top netlist from the placed
+top and placement parasitics), whose figures are not a record. Its first run
+on the routed levels (run 10) read the sign-off runs of the top, the slice
+(run 09) and the crossbar, and failed with setup -39.8 ps and hold -47.3 ps
+at SS and hold -43.7 ps at FF, all at slice ports. Run 10's record lists
+each placement's worst port slack against budget version 1.

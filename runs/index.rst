@@ -20,6 +20,8 @@ Run     Level                          Stage       WNS       TNS      Hold   Ove
 07      ``wgr_slice``                  GR          -38.8     -93.2    -20.3  0         -      -
 08      ``wgr_xbar``                   sign-off    18.4      0.0      6.4    0         0      17,180 cells
 08      ``wgr_slice``                  sign-off    -44.6     -953     -15.4  0         0      39,668 cells
+09      ``wgr_slice``                  sign-off    -12.1     -44.6    -0.6   0         0      36,468 cells, 5,924 um2
+10      ``wgr_top``                    sign-off    -30.2     -110.8   -40.3  0         0      14,427 cells, 2,460 um2
 ======  =============================  ==========  ========  =======  =====  ========  =====  =========================
 
 Records:
@@ -32,3 +34,5 @@ Records:
 - `06 First sign-off of the crossbar <06_crossbar_signoff.rst>`_
 - `07 Slice clock tree and global route <07_slice_clock_tree_and_route.rst>`_
 - `08 Both partitions routed and signed <08_partition_signoff.rst>`_
+- `09 Slice with enable flops, to sign-off <09_slice_enable_flops.rst>`_
+- `10 Top assembled with routed partitions <10_top_assembly.rst>`_

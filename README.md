@@ -9,21 +9,21 @@ record to its home engine by a 256-entry node map, or keeps it local when the
 home engine's queues are above a programmed threshold, and queues it in one of
 four 256-flit SRAM banks toward the crossbar.
 
-![Top level after placement, with the placed slice and crossbar databases drawn in their four orientations](doc/images/wgr_top_placed.png)
+![Routed top, with the routed slice in its four placements and the crossbar in the centre, M2 to M9 drawn](doc/images/wgr_top_routed.png)
 
-The picture shows the placed top (run 04) with the slice database drawn in its
-R0, MY, MX and R180 placements and the crossbar in the centre. The large
-blocks in each slice are its four bank SRAMs and, at the outer edge, the node
-map SRAM. It is made by `make picture` (`scripts/placement_dump.py` and
-`scripts/placement_picture.py`).
+The picture shows the routed top of run 10, drawn from its GDS with the
+routed partitions merged in (`make pictures`, `scripts/layout_picture.py`).
+The purple blocks in each slice are the four bank SRAMs under their M6
+straps; the grey grid is the top's M8 and M9 supply. Pictures of the routed
+slice and crossbar are in `doc/images/`, and the placed top of run 04 in
+`doc/images/wgr_top_placed.png`.
 
-The design is **not signed off**. The RTL, testbench, models, constraints and
-the flow through placement are complete at full size, and every level is
-placed within 5% of the period. Both partitions are routed to GDS with no DRC marker; the crossbar's
-sign-off is open only on its recorded figures, and the slice fails on its
-clock tree (run 08). The slice's clock gating, the top's assembly, flat timing
-and budget version 2 are the next work, and every open item stands in
-`signoff/pending`. The RTL is not frozen yet.
+The design is **not signed off**. Every level is routed to GDS with no
+router violation and has had the whole sign-off command run on it in both
+modes. The crossbar passes every check. The slice and the top are open or
+failing on the items listed in `signoff/pending` and below, and flat timing
+across the hierarchy has run on all four slice placements. The RTL is frozen
+at commit f43741c.
 
 ## Status
 
@@ -31,15 +31,15 @@ The table below gives the state of each part of the hand-off.
 
 | Part | State |
 |---|---|
-| RTL, all levels at full size | Complete, 24 modules, crossbar depth 5, bank head depth 3 |
-| Testbench, eleven runs | All pass on the RTL; top-level mutants 30 of 30 and 20 of 20 caught, the crossbar's own draw 26 of 30 and 17 of 20; 100% of lines and branches covered |
+| RTL, all levels at full size | Frozen at f43741c (24 modules); after it an RTL change needs a reason from a report, a review or a failing test |
+| Testbench, twelve runs | All pass; top-level mutants 29 of 30 (one more proved equivalent) and 20 of 20, slice 27 of 30 and 18 of 20, crossbar 26 of 30 and 17 of 20; 100% of lines and branches, measured in CI |
 | Murphi models (`make model`) | Both pass at their smallest colliding sizes; the replaced rules fail as expected ([doc/models.rst](doc/models.rst)) |
-| Four-state reset check, scan shift simulation | Pass on the RTL and on the placed partitions; each fails on its deliberate fault |
-| Early sign-off (`--early`) | PARTIAL (no failure) at every level |
-| Placement | Every level, WNS within -47 ps ([runs/04](runs/04_placement.rst)) |
-| Clock tree, routing, GDS, hand-off views | Crossbar routed to GDS with no router violation, setup +16.1 ps at SS, hold +1.2 ps at FF ([runs/05](runs/05_crossbar_to_gds.rst)); slice routed to GDS with no router violation ([runs/08](runs/08_partition_signoff.rst)); top not started |
-| Full `signoff run` | Crossbar open only on the record; slice fails on slack, clocks, electrical, IR and its own mutant draw ([runs/08](runs/08_partition_signoff.rst)); top not run |
-| Flat timing, budget version 2 | Not run |
+| Four-state reset check | Passes on the RTL (Icarus); fails on its deliberate fault |
+| Scan shift | Passes through every chain of each placed partition and of the assembled top (nine chains of up to 4,469 flops in Icarus, run 10's first pass; the second pass's run was not finished when this README was written); each fails on its deliberate fault |
+| Clock tree, routing, GDS, hand-off views | Every level, no router violation; views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) by `make handoff-LEVEL` |
+| Full `signoff run`, func and shift | Crossbar PASS (run 08's database, figures recorded); slice OPEN (run 09); top FAIL on slack, clocks, electrical and IR, each now listed in `signoff/pending` (run 10) |
+| Flat timing (`make flat-timing`) | Run on every level's final netlist and extracted SPEF, four slice placements, func and shift, SS and FF: FAIL, setup -39.8 ps and hold -47.3 ps at SS, hold -43.7 ps at FF, 44 slice ports short of their budget version 1 in at least one placement ([doc/flat_timing.rst](doc/flat_timing.rst)) |
+| Budget version 2 | Not derived (`signoff/pending`) |
 
 ## Targets and results
 
@@ -48,18 +48,19 @@ bench on the RTL of the commit that holds this README.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS after placement | 943 ps, WNS >= -47 ps | slice -18.8 ps, crossbar +19.2 ps, top -14.3 ps (partitions as placed abstracts) | [runs/04](runs/04_placement.rst) |
-| Core clock, sign-off slack of the routed partitions | setup and hold >= 0 at SS and FF | crossbar setup +18.4 ps, hold +6.4 ps; slice setup -44.6 ps, hold -15.4 ps | [runs/08](runs/08_partition_signoff.rst) |
+| Core clock, sign-off slack (setup at SS, hold at every corner) | >= 0 | crossbar +18.4 / +6.4 ps; slice -12.1 / -0.6 ps (7 and 2 endpoints); top setup -30.2 ps (8 endpoints), hold -18.7 ps at SS and -40.3 ps at FF (128 endpoints), all at the slices' engine ports | [runs/08](runs/08_partition_signoff.rst), [runs/09](runs/09_slice_enable_flops.rst), [runs/10](runs/10_top_assembly.rst) |
+| Core clock, flat across the hierarchy | >= 0 | setup -39.8 ps at SS, hold -47.3 ps at SS and -43.7 ps at FF (engine and control ports of the slices) | [runs/10](runs/10_top_assembly.rst) |
 | Sustained rate, lowest of ten port rates | 100% | 100% | bench `+test=workload`, `FIGURE port_rate_pct` |
 | Crossbar credit loop | <= 5 cycles | 5 cycles | bench `+test=workload`, `FIGURE credit_loop_cycles` |
-| Cells, synthesized | 105,000 | 112,472 (4 x 23,854 + 10,823 + 6,233) | [runs/01](runs/01_first_synthesis.rst) |
-| Cells, placed | about 105,000 | 139,018 (4 x 29,330 + 13,277 + 9,421), 32% over | [runs/04](runs/04_placement.rst) |
+| Cells, synthesized | 105,000 | 126,730 (4 x 27,421 + 10,823 + 6,223) | synthesis of runs 08 to 10 |
+| Cells, as routed | about 105,000 | 177,479 (4 x 36,468 + 17,180 + 14,427), 69% over; synthesis gave 126,730, and clock, hold and repair buffers the rest | [runs/09](runs/09_slice_enable_flops.rst), [runs/10](runs/10_top_assembly.rst) |
 | SRAMs | 20 | 20 | netlists |
-| Slice utilization, outline | 54%, 2:1 | 203.04 x 101.52 um, 2:1, derived at 54%, 56.8% after placement repair | [runs/04](runs/04_placement.rst) |
+| Slice utilization, outline | 54%, 2:1 | 203.04 x 101.52 um (held from run 08), 54.2% at synthesis, 58.0% after placement | [runs/09](runs/09_slice_enable_flops.rst) |
 | Crossbar utilization, outline | 52%, square | 69.12 x 69.12 um, derived at 52%, 56.3% after placement repair | [runs/04](runs/04_placement.rst) |
-| SLVT share per level | <= 35% | 0% at every level (RVT and LVT only) | [runs/04](runs/04_placement.rst) |
-| Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.25%; slice 0.83% on VSS; top not measured | [runs/06](runs/06_crossbar_signoff.rst) |
-| Sign-off at every level | SIGNOFF PASS | crossbar open only on the record; slice FAIL (slack, clocks, electrical, IR, mutants); top not run | [runs/08](runs/08_partition_signoff.rst) | [runs/06](runs/06_crossbar_signoff.rst) |
+| Top outline, channels | channels <= 12 um | 434.16 x 313.20 um, 12 um channels, 8 um edge strips | [runs/10](runs/10_top_assembly.rst) |
+| SLVT share per level | <= 35% | 0% at every level (RVT and LVT only) | final databases |
+| Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.25%; slice 0.84% on VSS; top 7.5% on VDD and 8.3% on VSS at the bumps | [runs/08](runs/08_partition_signoff.rst), [runs/09](runs/09_slice_enable_flops.rst), [runs/10](runs/10_top_assembly.rst) |
+| Sign-off at every level | SIGNOFF PASS | crossbar PASS (record run); slice OPEN; top FAIL (slack, clocks, electrical, IR) | runs 08 to 10 |
 
 ## Use
 
@@ -68,20 +69,23 @@ The test command that `.ci/run` calls is
     make ci
 
 It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
-on the top (whose bench covers every module) and `--only lock,design,bench` on
-each partition, the four-state reset check, the slice flow through placement
-with the floorplan and scan-shift checks, and `signoff run --early` on every
-level. Each project check also runs once on its deliberate fault and must
-fail there. Other targets:
+on the top (whose bench covers every module, so coverage is measured there)
+and `--only lock,design,bench` on each partition, the four-state reset check,
+the slice flow through placement with the floorplan and scan-shift checks,
+and `signoff run --early` on every level. Each project check also runs once
+on its deliberate fault and must fail there. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make place-wgr_slice` (and `wgr_xbar`, `wgr_top`) | Flow from synthesis through placement and timing at SS |
-| `make gds-wgr_xbar` (and `wgr_slice`) | Clock tree, routing, final database, GDS and views of a partition |
-| `make signoff` | Every level to GDS, the sign-off command on each, and the project's own checks (outside CI, hours) |
+| `make handoff-wgr_slice` (and `wgr_xbar`, `wgr_top`) | Clock tree, routing, final database, GDS and hand-off views of a level; the top takes the partitions' views and GDS |
+| `make signoff` | Every level to its views, the sign-off command on each, flat timing, and the project's own checks with their deliberate faults (outside CI, hours) |
+| `make flat-timing`, `make flat-timing-bad` | Flat timing of every level's final netlist and SPEF from the sign-off runs, and its deliberate fault |
+| `make scan-shift-wgr_slice` (and `wgr_xbar`), `make scan-shift-top`, `make scan-shift-bad`, `make scan-shift-top-bad` | Shift simulation through every scan chain, and the deliberate faults |
+| `make bumps`, `make bumps-check`, `make bumps-check-bad` | Bump feed points of the top's IR check (`signoff/wgr_top_power.toml`), written from its grid |
 | `make model` | Murphi models of the credit and link protocol and of the bank pipeline (needs the Debian package rumur) |
 | `make xcheck`, `make xcheck-bad` | Four-state reset check in Icarus, and its deliberate fault |
-| `make scan-shift-wgr_xbar`, `make scan-shift-bad` | Shift simulation through every scan chain, and its deliberate fault |
+| `make pictures` | Layout pictures of the documents |
 | `make test` | Reference model tests |
 
 `designs/wgr_slice.json` and `designs/wgr_xbar.json` are written from
@@ -90,9 +94,9 @@ fail there. Other targets:
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off,
-together with OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Verilog,
-KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and
-rumur for `make model`.
+together with OpenROAD and OpenSTA, Yosys (with `read_slang`), Verilator,
+Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`, and rumur for `make model`.
 
 ## Documents
 
@@ -101,6 +105,7 @@ rumur for `make model`.
 | [doc/specification.rst](doc/specification.rst) | The specification, with floorplan, clocking and derived sizes |
 | [doc/interface.rst](doc/interface.rst) | Ports, registers and the outcome of concurrent requests |
 | [doc/integration.rst](doc/integration.rst) | Integration notes |
+| [doc/flat_timing.rst](doc/flat_timing.rst) | The flat timing check, what it reads and reports |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings with their fixes and tests |
 | [doc/models.rst](doc/models.rst) | Murphi models, what they check and leave out |
 | [runs/](runs/index.rst) | Run table and records |
