@@ -184,4 +184,5 @@ not tested by a run.
 The top's grid, the engine-port window, the two pressure registers' skew,
 the adapter's clock slew and four slew pins are open, each in
 ``signoff/pending``. The scan shift through the second pass's assembled
-chains was running in Icarus when this record was written.
+chains passed in Icarus (``make scan-shift-top``, nine chains, 4,597 shift
+cycles, 36 minutes).

@@ -35,7 +35,7 @@ The table below gives the state of each part of the hand-off.
 | Testbench, twelve runs | All pass; top-level mutants 29 of 30 (one more proved equivalent) and 20 of 20, slice 27 of 30 and 18 of 20, crossbar 26 of 30 and 17 of 20; 100% of lines and branches, measured in CI |
 | Murphi models (`make model`) | Both pass at their smallest colliding sizes; the replaced rules fail as expected ([doc/models.rst](doc/models.rst)) |
 | Four-state reset check | Passes on the RTL (Icarus); fails on its deliberate fault |
-| Scan shift | Passes through every chain of each placed partition and of the assembled top (nine chains of up to 4,469 flops in Icarus, run 10's first pass; the second pass's run was not finished when this README was written); each fails on its deliberate fault |
+| Scan shift | Passes through every chain of each placed partition and of the assembled top (nine chains of up to 4,469 flops, Icarus, run 10); each fails on its deliberate fault |
 | Clock tree, routing, GDS, hand-off views | Every level, no router violation; views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) by `make handoff-LEVEL` |
 | Full `signoff run`, func and shift | Crossbar PASS (run 08's database, figures recorded); slice OPEN (run 09); top FAIL on slack, clocks, electrical and IR, each now listed in `signoff/pending` (run 10) |
 | Flat timing (`make flat-timing`) | Run on every level's final netlist and extracted SPEF, four slice placements, func and shift, SS and FF: FAIL, setup -39.8 ps and hold -47.3 ps at SS, hold -43.7 ps at FF, 44 slice ports short of their budget version 1 in at least one placement ([doc/flat_timing.rst](doc/flat_timing.rst)) |
