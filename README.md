@@ -13,8 +13,9 @@ four 256-flit SRAM banks toward the crossbar.
 
 The picture shows the routed top of run 10, drawn from its GDS with the
 routed partitions merged in (`make pictures`, `scripts/layout_picture.py`).
-The purple blocks in each slice are the four bank SRAMs under their M6
-straps; the grey grid is the top's M8 and M9 supply. Pictures of the routed
+The large purple areas in each slice are M6 wiring over the four bank
+SRAMs, which have no layout of their own in the kit; the grey grid is the
+top's M8 and M9 supply. Pictures of the routed
 slice and crossbar are in `doc/images/`, and the placed top of run 04 in
 `doc/images/wgr_top_placed.png`.
 
