@@ -101,10 +101,14 @@ Final           -29.6    -108.9    -20.1      14,427 cells, FF hold -42.9
 ==========
 
 The whole sign-off command ran on the second pass
-(``signoff run signoff/wgr_top.toml -j 6``). Equivalence, structure,
-crossings, parasitics, corners, grid, placement, exceptions, bench, coverage,
-constraints, SDC, macros, power, gate simulation, routing, RTL and LVS
-pass. The failing items, as the command printed them:
+(``signoff run signoff/wgr_top.toml -j 6``, 65 minutes, most of it DRC in
+282 windows). It ended ``SIGNOFF FAIL wgr_top (not signed off): 24 passed;
+failed: ir, slack, clocks, electrical, record; open: levels``. Equivalence,
+structure, crossings, parasitics, corners, grid, placement, exceptions,
+bench, coverage, mutants, constraints, SDC, macros, power, gate simulation,
+routing, RTL, DRC and LVS pass, and levels is open on the slice's own
+pending items. The record had no row for the top. The failing items, as the
+command printed them:
 
 .. code-block:: text
 

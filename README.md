@@ -38,7 +38,7 @@ The table below gives the state of each part of the hand-off.
 | Four-state reset check | Passes on the RTL (Icarus); fails on its deliberate fault |
 | Scan shift | Passes through every chain of each placed partition and of the assembled top (nine chains of up to 4,469 flops, Icarus, run 10); each fails on its deliberate fault |
 | Clock tree, routing, GDS, hand-off views | Every level, no router violation; views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) by `make handoff-LEVEL` |
-| Full `signoff run`, func and shift | Crossbar PASS (run 08's database, figures recorded); slice OPEN (run 09); top FAIL on slack, clocks, electrical and IR, each now listed in `signoff/pending` (run 10) |
+| Full `signoff run`, func and shift | Crossbar PASS (run 08's database, figures recorded); slice OPEN (run 09); top FAIL on slack, clocks, electrical, IR and the record (24 checks pass, DRC and LVS among them), each now listed in `signoff/pending`, and levels open on the slice (run 10) |
 | Flat timing (`make flat-timing`) | Run on every level's final netlist and extracted SPEF, four slice placements, func and shift, SS and FF: FAIL, setup -39.8 ps and hold -47.3 ps at SS, hold -43.7 ps at FF, 44 slice ports short of their budget version 1 in at least one placement ([doc/flat_timing.rst](doc/flat_timing.rst)) |
 | Budget version 2 | Not derived (`signoff/pending`) |
 
@@ -61,7 +61,7 @@ bench on the RTL of the commit that holds this README.
 | Top outline, channels | channels <= 12 um | 434.16 x 313.20 um, 12 um channels, 8 um edge strips | [runs/10](runs/10_top_assembly.rst) |
 | SLVT share per level | <= 35% | 0% at every level (RVT and LVT only) | final databases |
 | Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.25%; slice 0.84% on VSS; top 7.5% on VDD and 8.3% on VSS at the bumps | [runs/08](runs/08_partition_signoff.rst), [runs/09](runs/09_slice_enable_flops.rst), [runs/10](runs/10_top_assembly.rst) |
-| Sign-off at every level | SIGNOFF PASS | crossbar PASS (record run); slice OPEN; top FAIL (slack, clocks, electrical, IR) | runs 08 to 10 |
+| Sign-off at every level | SIGNOFF PASS | crossbar PASS (record run); slice OPEN; top FAIL (slack, clocks, electrical, IR, record) | runs 08 to 10 |
 
 ## Use
 
