@@ -61,7 +61,7 @@ bench on the RTL of the commit that holds this README.
 | Top outline, channels | channels <= 12 um | 434.16 x 313.20 um, 12 um channels, 8 um edge strips | [runs/10](runs/10_top_assembly.rst) |
 | SLVT share per level | <= 35% | 0% at every level (RVT and LVT only) | final databases |
 | Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.25%; slice 0.84% on VSS; top 7.5% on VDD and 8.3% on VSS at the bumps | [runs/08](runs/08_partition_signoff.rst), [runs/09](runs/09_slice_enable_flops.rst), [runs/10](runs/10_top_assembly.rst) |
-| Sign-off at every level | SIGNOFF PASS | crossbar PASS (record run); slice OPEN; top FAIL (slack, clocks, electrical, IR, record) | runs 08 to 10 |
+| Sign-off at every level | SIGNOFF PASS | crossbar PASS; slice OPEN; top FAIL (slack, clocks, electrical, IR, record) | runs 08 to 10 |
 
 ## Use
 
