@@ -605,9 +605,13 @@ crossbar therefore takes delay cells between its clock port and its tree
 until its mean flop arrival at the tree stage meets the slice's at the same
 stage (``CTS_TARGET_LEVEL`` in ``flow/wgr_xbar.mk``).
 
-The slice clocks 29 groups of 128 to 133 flops through clock gates (FIFO
-entries, head buffers, the capture and output registers) and about 3,400
-flops on the free clock. The tree builder clocks each gate from its macro
+The slice clocks 28 groups of 128 to 133 flops through clock gates (FIFO
+entries, head buffers and the output register) and about 3,500 flops on the
+free clock. Until run 17 the ``xb_rx`` capture register had a gate of its own;
+its enable is ``xb_rx_valid``, which reaches the slice 613 ps into the cycle,
+and a gate clocked about 220 ps ahead of the reference register missed its
+setup time by 5.6 ps at sign-off (runs 15 and 17). The capture register is
+now an enable flop group on the free clock (run 18). The tree builder clocks each gate from its macro
 tree level with the flops and builds three levels below the gate. Routed,
 run 12's gated groups arrived 45 to 145 ps after the ungated flops (433 ps at
 SS), and the delivery capture flops 87 ps after the port registers' mean.
@@ -901,8 +905,11 @@ Chains     Clock    Path
 In the RTL the partition chains are connected in this order and each level's
 own ``scan_out`` is tied to 0. The flow stitches the flops into the chains.
 
-Wide register groups with a common enable (FIFO entries, head buffers, capture
-registers) are clock gated through ``wgr_clock_gate``. Its test enable is
+Wide register groups with a common enable (FIFO entries, head buffers, the
+top's capture registers) are clock gated through ``wgr_clock_gate``. The
+slice's ``xb_rx`` capture register is the exception: its enable is an input
+that arrives 613 ps into the cycle, too late for a gate clocked ahead of its
+group, so it loads through enable flops on the free clock. Its test enable is
 ``scan_en``, so every gated clock runs during shift. Narrow groups use enable
 flops on the free clock instead: the slice's 256 in-flight counters of 9 bits
 and bank 0's 256 peer entries of 2 bits each had a gate of their own at first,

@@ -37,7 +37,6 @@ module wgr_slice_delivery
 
   logic              capture_valid;
   logic [FLIT_W-1:0] capture_flit;
-  logic              capture_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -47,15 +46,14 @@ module wgr_slice_delivery
     end
   end
 
-  wgr_clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (xb_rx_valid),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    capture_flit <= xb_rx_flit;
+  // The capture register loads on the free clock with xb_rx_valid as its
+  // enable. The enable reaches the slice 613 ps into the cycle, and a clock
+  // gate, clocked about 220 ps ahead of the flops it feeds, left it no setup
+  // time (sign-off, runs 15 and 17); an enable flop has the whole cycle.
+  always_ff @(posedge clk) begin
+    if (xb_rx_valid) begin
+      capture_flit <= xb_rx_flit;
+    end
   end
 
   // --------------------------------------------------------------------------
