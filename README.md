@@ -28,8 +28,10 @@ endpoint by 5.6 ps (run 15) and the top is open or failing on the items
 listed in `signoff/pending` and below: its last sign-off is run 14, on run
 12's slice; run 16, on run 15's partitions, stopped in detailed routing with
 6 markers at two slice clock pins ([runs/16](runs/16_top_route_stop.rst)). The RTL
-was frozen at commit f43741c; one change since (the registered in-flight
-read-back, commit 6740b7d) has run 09's setup report as its reason.
+was frozen at commit f43741c; two changes since have a sign-off report as
+their reason: the registered in-flight read-back (commit 6740b7d, run 09)
+and the slice's `xb_rx` capture register on enable flops in place of a clock
+gate (commit f07df16, runs 15 and 17).
 
 ## Status
 
@@ -37,7 +39,7 @@ The table below gives the state of each part of the hand-off.
 
 | Part | State |
 |---|---|
-| RTL, all levels at full size | Frozen at f43741c (24 modules); one change since, with its reason (6740b7d) |
+| RTL, all levels at full size | Frozen at f43741c (24 modules); two changes since, each with its reason (6740b7d, f07df16) |
 | Testbench, twelve runs | All pass; top-level mutants 29 of 30 (one more proved equivalent) and 20 of 20, slice 29 of 30 and 18 of 20, crossbar 26 of 30 and 17 of 20, the survivors argued in section 4 of [doc/design_review.rst](doc/design_review.rst); 100% of lines and branches, measured in CI |
 | Murphi models (`make model`) | Both pass at their smallest colliding sizes; the replaced rules fail as expected ([doc/models.rst](doc/models.rst)) |
 | Four-state reset check | Passes on the RTL (Icarus); fails on its deliberate fault |
