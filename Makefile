@@ -60,9 +60,19 @@ signoff-steps: signoff-own signoff-flat signoff-scan-top signoff-scan-wgr_xbar s
 # flows; the top's runs at the end and takes eight.
 signoff_jobs = $(if $(filter wgr_top,$(1)),8,4)
 
+# Each run records its figures in runs/signoff.csv, so that the record check
+# reads this run's figures; RELEASE=1 adds the release bars. The runs share
+# that file, so they take turns: the slice after the crossbar, and the top,
+# whose levels check reads both partitions' runs, after both.
+RELEASE          ?=
+SIGNOFF_RUN_ARGS ?= --record $(if $(RELEASE),--release)
+
 signoff-level-%: handoff-%
-	signoff run signoff/$*.toml -j $(call signoff_jobs,$*) --out build/signoff/$* || \
-	  echo "signoff run signoff/$*.toml" >> $(SIGNOFF_FAILED)
+	signoff run signoff/$*.toml -j $(call signoff_jobs,$*) $(SIGNOFF_RUN_ARGS) --out build/signoff/$* || \
+	  echo "signoff run signoff/$*.toml $(SIGNOFF_RUN_ARGS)" >> $(SIGNOFF_FAILED)
+
+signoff-level-wgr_slice: | signoff-level-wgr_xbar
+signoff-level-wgr_top: | signoff-level-wgr_slice signoff-level-wgr_xbar
 
 signoff-flat: $(foreach level,$(LEVELS),signoff-level-$(level))
 	$(MAKE) flat-timing flat-timing-bad || echo "make flat-timing flat-timing-bad" >> $(SIGNOFF_FAILED)

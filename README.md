@@ -95,7 +95,7 @@ on its deliberate fault and must fail there. Other targets:
 |---|---|
 | `make place-wgr_slice` (and `wgr_xbar`, `wgr_top`) | Flow from synthesis through placement and timing at SS |
 | `make handoff-wgr_slice` (and `wgr_xbar`, `wgr_top`) | Clock tree, routing, final database, GDS and hand-off views of a level; the top takes the partitions' views and GDS |
-| `make signoff` | Every level to its views (crossbar and slice side by side), the sign-off command on each as its views are written, flat timing, and the project's own checks with their deliberate faults (outside CI, hours); failed steps listed in build/signoff_failed.txt |
+| `make signoff` | Every level to its views (crossbar and slice side by side), the sign-off command on each as its views are written (`--record`, one level at a time, crossbar, slice, top; `RELEASE=1` adds `--release`), flat timing, and the project's own checks with their deliberate faults (outside CI, hours); failed steps listed in build/signoff_failed.txt |
 | `make flat-timing`, `make flat-timing-bad` | Flat timing of every level's final netlist and SPEF from the sign-off runs, and its deliberate fault |
 | `make scan-shift-wgr_slice` (and `wgr_xbar`), `make scan-shift-top`, `make scan-shift-bad`, `make scan-shift-top-bad` | Shift simulation through every scan chain, and the deliberate faults |
 | `make bumps`, `make bumps-check`, `make bumps-check-bad` | Bump feed points of the top's IR check (`signoff/wgr_top_power.toml`), written from its grid |
