@@ -20,15 +20,20 @@ wgr_top.CTS_HOLD_BUFFER_PERCENT   ?= 60
 # the top's first pass alone 34 minutes. Sign-off's own extraction read the
 # crossbar's hold 2 ps worse than the flow's final one, so its repair after
 # global routing keeps 10 ps.
+# The top routes after both partitions, beside at most their sign-off runs
+# (four checks each), so it takes twelve of the fifteen cores. The top's
+# routes (about 2 h 10 min in run 17) decide when a clean make signoff ends,
+# and run 18's slice took 6,285 s for its detailed route against run 17's
+# 2,276 s on a machine of slower cores (2.0 GHz).
 wgr_slice.ROUTE_THREADS           ?= 8
-wgr_top.ROUTE_THREADS             ?= 8
+wgr_top.ROUTE_THREADS             ?= 12
 wgr_xbar.ROUTE_HOLD_MARGIN        ?= 10
 
 # The repair stage's router sweeps the slice in about 40 minutes on four
 # threads (run 09's copy), so the slice takes eight, within its 17.1 GiB,
 # and the top, whose first detailed route took 33 minutes on eight, too.
 wgr_slice.ECO_ROUTE_THREADS       ?= 8
-wgr_top.ECO_ROUTE_THREADS         ?= 8
+wgr_top.ECO_ROUTE_THREADS         ?= 12
 
 define backend_settings
 # Clock tree
