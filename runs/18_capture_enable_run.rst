@@ -1,0 +1,70 @@
+=====================================================================
+Run 18: make signoff with the capture register on enable flops (partial)
+=====================================================================
+
+1 Run
+=====
+
+A fresh clone of commit f07df16 with an empty ``build/`` folder ran
+``make signoff THREADS=4`` from 19:37 UTC on 2026-12-22, on a machine of 15
+cores at 2.0 GHz with 47 GiB. No stage was taken from an earlier run. For
+its first 35 minutes the CI command ran beside it, and for its first hour a
+mutant run of the slice (``signoff run --only mutants -j 3``).
+
+The one change against run 17 is in the RTL (commit f07df16): the slice's
+``xb_rx`` capture register loads through enable flops on the free clock,
+with ``xb_rx_valid`` as the enable, in place of its own clock gate. Runs 15
+and 17 left that gate's enable 5.6 ps short of its setup time at SS, the
+slice's only open item: the enable comes from a port 613 ps into the cycle,
+and the gate is clocked about 220 ps ahead of the reference register, since
+its 128 flops lie behind it and three buffer levels. An enable flop has the
+whole cycle after the port. The slice and top benches and the top's
+coverage passed on the changed RTL
+(``signoff run --only lock,design,bench,coverage``), and the slice's
+mutant draw is unchanged: 29 of 30 and 18 of 20, with the same survivors
+9, 93 and 107 (``signoff run signoff/wgr_slice.toml --only mutants``).
+
+2 Stage times
+=============
+
+From ``build/flow/LEVEL/logs/runtime.txt``, seconds, against run 17 on an
+earlier machine of the same kind.
+
+=======================  ==============  ==============  ==============  ==============
+Stage                    Slice, run 18   Slice, run 17   Xbar, run 18    Xbar, run 17
+=======================  ==============  ==============  ==============  ==============
+Synthesis to placement   1,852           702             453             155
+Clock tree               375             155             209             75
+Global route             654             222             286             93
+Detailed route           6,285           2,276           7,038           2,573
+=======================  ==============  ==============  ==============  ==============
+
+The slice's placement shared the machine with the CI's own slice placement.
+Detailed routing, which ran with nothing else beside the two partitions,
+took 2.7 to 2.8 times as long as in run 17. At that rate a clean
+``make signoff`` needs more than eight hours, most of it in the routes of
+the slice, the crossbar and then the top; the top now takes twelve threads
+for its routes (commit ae23629).
+
+3 Partitions routed
+===================
+
+From ``reports/5_3_detail_route_summary.txt`` and the first repair round's
+summary (the flow's extraction; the repair's figures on placement
+estimates for the changed nets):
+
+=====================  ==============  ==============
+Figure (flow)          wgr_slice       wgr_xbar
+=====================  ==============  ==============
+Router violations      0               0
+Setup at SS, routed    -36.2 ps        +25.6 ps
+Hold, routed           -5.5 ps         +4.9 ps
+Round 1 setup at SS    +10.2 ps        +25.6 ps
+Round 1 hold at SS     +20.0 ps        +16.0 ps
+Round 1 hold at FF     +5.0 ps         +6.1 ps
+Round 1 changed cells  102             2
+=====================  ==============  ==============
+
+The slice's routed setup miss is the in-flight count increment
+(``u_inflight.inc_pending_node[4]`` to ``u_inflight.count[133]``, 22
+endpoints), which the repair stage mends.
