@@ -37,11 +37,17 @@ Synthesis to placement   1,852           702             453             155
 Clock tree               375             155             209             75
 Global route             654             222             286             93
 Detailed route           6,285           2,276           7,038           2,573
+Repair, round 1 (route)  3,410           1,590           4,556           1,847
+Repair, round 2 (route)  3,421           1,404           91              81
+Final, GDS, views        422             179             227             93
 =======================  ==============  ==============  ==============  ==============
 
+The crossbar reached its views at about 23:37 and the slice at about 00:18
+on 2026-12-23, and the top began its synthesis then.
+
 The slice's placement shared the machine with the CI's own slice placement.
-Detailed routing, which ran with nothing else beside the two partitions,
-took 2.7 to 2.8 times as long as in run 17. At that rate a clean
+Detailed routing and the repair routes, which ran with nothing else beside
+the two partitions, took 2.1 to 2.8 times as long as in run 17. At that rate a clean
 ``make signoff`` needs more than eight hours, most of it in the routes of
 the slice, the crossbar and then the top; the top now takes twelve threads
 for its routes (commit ae23629).
@@ -68,3 +74,23 @@ Round 1 changed cells  102             2
 The slice's routed setup miss is the in-flight count increment
 (``u_inflight.inc_pending_node[4]`` to ``u_inflight.count[133]``, 22
 endpoints), which the repair stage mends.
+
+After round 2 the slice's final stage reads setup +3.8 ps at SS and hold
++10.3 ps at SS and +1.7 ps at FF (``reports/6_final_summary.txt``, 36,938
+cells, 5,967.1 um2, 43.1% RVT and 56.9% LVT). The crossbar's round 2
+changed nothing and kept its routing.
+
+4 Crossbar sign-off
+===================
+
+.. code-block:: text
+
+   SIGNOFF PASS wgr_xbar: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+From ``build/signoff/wgr_xbar/report.json``: setup +25.5 ps at SS, hold
++6.4 ps at FF, 18,362 timed endpoints, port-register skew 43.6 ps (limit
+47.2), clock-pin slew 30.5 ps at TT, IR drop 0.26%, power 6.38 mW, 0 DRC
+violations, mutants 86.7% and 85%. Each of these figures equals run 15's
+and run 17's, although the crossbar's tree target (the slice's mean arrival
+at the tree stage) moved; why the tree came out the same was not looked
+into. Its record check passed against ``runs/signoff.csv``.

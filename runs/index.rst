@@ -31,6 +31,7 @@ Run     Level                          Stage       WNS       TNS      Hold   Ove
 16      ``wgr_top``                    route       41.2      0.0      -17.6  0         6      -
 17      ``wgr_xbar``                   sign-off    25.5      0.0      6.4    0         0      2,932 um2
 17      ``wgr_slice``                  sign-off    -5.6      -5.6     3.5    0         0      5,929 um2
+18      ``wgr_xbar``                   sign-off    25.5      0.0      6.4    0         0      17,767 cells, 2,932 um2
 ======  =============================  ==========  ========  =======  =====  ========  =====  =========================
 
 Records:
@@ -52,3 +53,4 @@ Records:
 - `15 Slice and crossbar with balanced gates and the repair stage <15_partition_repair.rst>`_
 - `16 Top on run 15's partitions, stopped in route <16_top_route_stop.rst>`_
 - `17 make signoff from a fresh clone, partial <17_release_run.rst>`_
+- `18 make signoff with the capture register on enable flops, partial <18_capture_enable_run.rst>`_
