@@ -32,6 +32,7 @@ Run     Level                          Stage       WNS       TNS      Hold   Ove
 17      ``wgr_xbar``                   sign-off    25.5      0.0      6.4    0         0      2,932 um2
 17      ``wgr_slice``                  sign-off    -5.6      -5.6     3.5    0         0      5,929 um2
 18      ``wgr_xbar``                   sign-off    25.5      0.0      6.4    0         0      17,767 cells, 2,932 um2
+18      ``wgr_slice``                  sign-off    3.8       0.0      4.7    0         0      36,938 cells, 5,967 um2
 ======  =============================  ==========  ========  =======  =====  ========  =====  =========================
 
 Records:

@@ -23,11 +23,13 @@ and drop maps of the grid are in `doc/images/`.
 
 The design is **not signed off**. Every level is routed to GDS with no
 router violation and has had the whole sign-off command run on it in both
-modes. The crossbar passes every check (run 15). The slice misses one setup
-endpoint by 5.6 ps (run 15) and the top is open or failing on the items
-listed in `signoff/pending` and below: its last sign-off is run 14, on run
-12's slice; run 16, on run 15's partitions, stopped in detailed routing with
-6 markers at two slice clock pins ([runs/16](runs/16_top_route_stop.rst)). The RTL
+modes. Both partitions pass every check in run 18, a `make signoff` from a
+fresh clone of commit f07df16: the crossbar (as in runs 15 and 17) and the
+slice, whose `xb_rx` capture register now loads through enable flops
+([runs/18](runs/18_capture_enable_run.rst)). The top is open or failing on
+the items listed in `signoff/pending` and below: its last sign-off is run
+14, on run 12's slice; run 17's top routed with no violation, and run 18's
+top had not reached its sign-off run when this README was written. The RTL
 was frozen at commit f43741c; two changes since have a sign-off report as
 their reason: the registered in-flight read-back (commit 6740b7d, run 09)
 and the slice's `xb_rx` capture register on enable flops in place of a clock
@@ -45,10 +47,10 @@ The table below gives the state of each part of the hand-off.
 | Four-state reset check | Passes on the RTL (Icarus); fails on its deliberate fault |
 | Scan shift | Passes through every chain of each placed partition and of the assembled top of run 14 (nine chains, 4,597 shift cycles, Icarus); each fails on its deliberate fault |
 | Clock tree, routing, repair on the routed database, GDS, hand-off views | Every level, no router violation; the repair stage (`flow/eco.tcl`, two rounds) in the flow since run 15; views (LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS) and the stand-alone SDC by `make handoff-LEVEL` |
-| Full `signoff run`, func and shift | Crossbar PASS (run 15, recorded; repeated by run 17, a `make signoff` from a fresh clone); slice OPEN (run 17; run 15 recorded): one setup endpoint at -5.6 ps, listed in `signoff/pending`; top FAIL (run 14); run 17's top routed with no violation (setup +56.0 ps, hold -13.1 ps before its repair stage) and had not reached sign-off when this README was written ([runs/17](runs/17_release_run.rst)) |
+| Full `signoff run`, func and shift | Crossbar PASS (runs 15, 17 and 18; run 15 recorded) and slice PASS (run 18; its figures within 2% of run 15's recorded ones, not recorded again), both from `make signoff` on a fresh clone of f07df16; top FAIL (run 14); run 17's top routed with no violation (setup +56.0 ps, hold -13.1 ps before its repair stage), and run 18's top had not reached sign-off when this README was written ([runs/18](runs/18_capture_enable_run.rst), [runs/17](runs/17_release_run.rst)) |
 | Flat timing (`make flat-timing`) | Run on the sign-off netlists and SPEF of runs 12 to 14, four slice placements, func and shift, SS and FF: FAIL, setup -32.2 ps at SS inside the slice, hold -17.6 ps at SS (the top's scan path) and -32.9 ps at FF (`xb_rx_flit` into the slices); engine and control ports meet version 1 in every placement ([doc/flat_timing.rst](doc/flat_timing.rst), [runs/14](runs/14_top_assembly.rst)) |
 | Budget version 2 | Derivation scripted (`make budgets-v2`) and the constraints ready for it; the candidate from run 14 is not adopted while the top clock's offsets stand (`signoff/pending`) |
-| CI (`.ci/run`) | 19 of 19 steps pass on a fresh clone with an empty HOME, about 17 min (commit 86ade84, beside run 17's top on eight threads) |
+| CI (`.ci/run`) | 19 of 19 steps pass, about 33 min on commit f07df16 beside run 18's partitions (in the working checkout, whose build/ held the unpacked libraries and the crossbar's synthesis from an aborted start); the last run on a fresh clone with an empty HOME is commit 86ade84's, about 17 min |
 
 ## Targets and results
 
@@ -57,7 +59,7 @@ bench on the RTL of the commit that holds this README.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, sign-off slack (setup at SS, hold at every corner) | >= 0 | crossbar +25.5 / +6.4 ps (run 15); slice -5.6 ps setup on one endpoint, +3.5 ps hold (run 15); top +44.9 ps setup, hold -17.6 ps at SS and -7.7 ps at FF (run 14) | [runs/15](runs/15_partition_repair.rst), [runs/14](runs/14_top_assembly.rst) |
+| Core clock, sign-off slack (setup at SS, hold at every corner) | >= 0 | crossbar +25.5 / +6.4 ps (runs 15, 17, 18); slice +3.8 / +4.7 ps (run 18); top +44.9 ps setup, hold -17.6 ps at SS and -7.7 ps at FF (run 14) | [runs/18](runs/18_capture_enable_run.rst), [runs/14](runs/14_top_assembly.rst) |
 | Core clock, flat across the hierarchy | >= 0 | setup -32.2 ps at SS (inside the slice), hold -17.6 ps at SS and -32.9 ps at FF (`xb_rx_flit` into the slices); engine ports +36.7 ps setup and +5.3 ps hold at worst | [runs/14](runs/14_top_assembly.rst) |
 | Top clock, port to partition pin and spread | 150 ps, 10 ps | 142.4 to 172.9 ps, spread 30.5 ps | [runs/14](runs/14_top_assembly.rst), specification 8.2 |
 | Sustained rate, lowest of ten port rates | 100% | 100% | bench `+test=workload`, `FIGURE port_rate_pct` |
@@ -70,7 +72,7 @@ bench on the RTL of the commit that holds this README.
 | Top outline, channels | channels <= 12 um | 434.16 x 313.20 um, 12 um channels, 8 um edge strips | [runs/14](runs/14_top_assembly.rst) |
 | SLVT share per level | <= 35% | 0% at every level (RVT and LVT only) | final databases |
 | Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.26% (run 15); slice 0.28% (run 15); top 0.73% on VDD and 0.99% on VSS at the bumps (run 14) | drop maps in `doc/images/` (runs 12 to 14) |
-| Sign-off at every level | SIGNOFF PASS | crossbar PASS (run 15); slice FAIL, one setup endpoint (run 15); top FAIL (run 14) | runs 14 and 15 |
+| Sign-off at every level | SIGNOFF PASS | crossbar PASS (runs 15, 17, 18); slice PASS (run 18); top FAIL (run 14), not yet run on run 18's partitions | runs 14 and 18 |
 
 Each reset is tested alone by the bench, in mid-traffic and with an access
 in the first cycle after it ends: the core reset `rst_n` in
