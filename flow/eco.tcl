@@ -63,6 +63,63 @@ proc footprint {inst} {
   return $name
 }
 
+# Delay cells taken out ahead of late port registers
+# The tree stage (flow/cts_top.tcl) sets delay cells ahead of early port
+# registers on placement estimates. With routed wires the tree's long nets
+# come out faster than estimated and the delay cells do not, so in run 17
+# the registers behind them arrived up to 56.6 ps after the port registers'
+# mean, against a limit of 5% of the period (47.2 ps). Each round takes out
+# the delay cell that drives a leaf net with a register more than WINDOW ps
+# after the mean. One BUFx2 with its wire is about 50 ps at SS on placement
+# estimates (the receive pin flops of wgr_top after global routing, run
+# 19), so a window of 35 ps leaves a register inside the limit on either
+# side. A delay cell that takes over the loads gets the cell that
+# delay_cell_for gives for its new load count, so that the clock-pin slew
+# holds.
+proc late_port_registers_advanced {port_pins window rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set arrivals [port_arrivals $port_pins]
+    set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set late [dict create]
+    dict for {name arrival} $arrivals {
+      if {$arrival > $port_mean + $window} {
+        set driver [[[sta::sta_to_db_pin [dict get $port_pins $name]] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match clock_port_delay* [[$driver getInst] getName]]} {
+          set inst [$driver getInst]
+          dict set late [$inst getName] [[single_input $inst] getNet]
+        }
+      }
+    }
+    if {[dict size $late] == 0} {
+      break
+    }
+    # remove_buffers takes every buffer of the block when its list comes out
+    # empty (6,906 on a trial of this step), so each cell is named alone.
+    foreach name [dict keys $late] {
+      set cell [get_cells $name]
+      if {[llength $cell] != 1} {
+        error "eco: delay cell $name not found"
+      }
+      remove_buffers $cell
+    }
+    foreach net [lsort -unique [dict values $late]] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match clock_port_delay* [[$driver getInst] getName]]} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set cell [delay_cell_for [regsub {BUFx[0-9]+f?_} $master BUFx2_] [expr {[llength [$net getITerms]] - 1}]]
+      if {$cell ne $master} {
+        replace_cell [get_cells [$inst getName]] $cell
+      }
+    }
+    puts [format "port registers: late round %d, mean %.1f ps, %d delay cells taken out" \
+            $round $port_mean [dict size $late]]
+  }
+  return $round
+}
+
 # ============================================================================
 # Repair, placement and global route of the changed nets
 # ============================================================================
@@ -124,10 +181,13 @@ if {$step eq "repair"} {
   # The tree stage placed the port registers near their mean on estimated
   # wires. With the routed wires, a leaf net whose port registers arrive more
   # than ECO_PORT_WINDOW_PS before the port registers' mean gets a delay cell
-  # ahead of them, in up to six rounds. Late ones are left to the gate
-  # step above.
+  # ahead of them, in up to six rounds. A leaf net whose port registers
+  # arrive more than ECO_PORT_LATE_PS after the mean, behind a delay cell of
+  # the tree stage, loses that cell first, in up to three rounds. Late
+  # registers in gated groups are left to the gate step above.
   if {[llength [get_clocks -quiet clk]] > 0} {
     set vt_tag [string map {VT ""} [lindex $::env(VT) 0]]
+    late_port_registers_advanced [port_register_clock_pins clk] $::env(ECO_PORT_LATE_PS) 3
     early_port_registers_delayed [port_register_clock_pins clk] $::env(ECO_PORT_WINDOW_PS) 6 \
       BUFx2_ASAP7_75t_$vt_tag {}
   }
