@@ -73,9 +73,10 @@ proc footprint {inst} {
 # after the mean. One BUFx2 with its wire is about 50 ps at SS on placement
 # estimates (the receive pin flops of wgr_top after global routing, run
 # 19), so a window of 35 ps leaves a register inside the limit on either
-# side. A delay cell that takes over the loads gets the cell that
-# delay_cell_for gives for its new load count, so that the clock-pin slew
-# holds.
+# side. The cell that takes over the loads keeps its size in this round:
+# a swap of cell here, with nets estimated, stops the next repair command
+# (EST-0104), and the next round sizes it on extracted wires
+# (slow_delay_cells_upsized).
 proc late_port_registers_advanced {port_pins window rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
     set arrivals [port_arrivals $port_pins]
@@ -85,8 +86,7 @@ proc late_port_registers_advanced {port_pins window rounds} {
       if {$arrival > $port_mean + $window} {
         set driver [[[sta::sta_to_db_pin [dict get $port_pins $name]] getNet] getFirstOutput]
         if {$driver ne "NULL" && [string match clock_port_delay* [[$driver getInst] getName]]} {
-          set inst [$driver getInst]
-          dict set late [$inst getName] [[single_input $inst] getNet]
+          dict lappend late [[$driver getInst] getName] $name
         }
       }
     }
@@ -102,22 +102,44 @@ proc late_port_registers_advanced {port_pins window rounds} {
       }
       remove_buffers $cell
     }
-    foreach net [lsort -unique [dict values $late]] {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match clock_port_delay* [[$driver getInst] getName]]} {
-        continue
-      }
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      set cell [delay_cell_for [regsub {BUFx[0-9]+f?_} $master BUFx2_] [expr {[llength [$net getITerms]] - 1}]]
-      if {$cell ne $master} {
-        replace_cell [get_cells [$inst getName]] $cell
-      }
-    }
     puts [format "port registers: late round %d, mean %.1f ps, %d delay cells taken out" \
             $round $port_mean [dict size $late]]
   }
   return $round
+}
+
+# Clock-pin slew behind delay cells
+# Sign-off holds the clock-pin slew to 60 ps at TT, and this stage times SS
+# and FF only. On run 18's global-routed top, 14 receive pin flops behind
+# BUFx2 delay cells had more than 60 ps at TT (up to 69.7 ps, six flops and
+# one further delay cell on one net), from the wire more than the load
+# count, against about 100 ps at SS (a ratio of about 0.7). A delay cell
+# whose loads see more than LIMIT ps at SS takes the next stronger cell, up
+# to BUFx12f; 80 ps leaves about 56 ps at TT. On that database the step
+# took two steps up and left at most 47.0 ps at TT (run 19's trial).
+proc slow_delay_cells_upsized {limit} {
+  set upsized 0
+  foreach cell [get_cells -quiet clock_port_delay*] {
+    for {set step 0} {$step < 3} {incr step} {
+      set inst  [sta::sta_to_db_inst $cell]
+      set net   [[$inst findITerm Y] getNet]
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+      set master [[$inst getMaster] getName]
+      if {$worst <= $limit || ![regexp {^BUFx(2|4f|6f)_(.*)$} $master -> size rest]} {
+        break
+      }
+      replace_cell $cell BUFx[dict get {2 4f 4f 6f 6f 12f} $size]_$rest
+      incr upsized
+    }
+  }
+  puts "eco: $upsized steps up in delay cells for clock-pin slew"
+  return $upsized
 }
 
 # ============================================================================
@@ -171,6 +193,12 @@ if {$step eq "repair"} {
     }
   }
 
+  # Delay cells with a slow clock edge are sized up ahead of the port steps
+  # below, since that moves their registers. A swap of cell while nets are
+  # estimated leaves parasitics pending that stop the next repair command
+  # (EST-0104), so it comes before the estimates are switched on.
+  slow_delay_cells_upsized 80.0
+
   # A net that the repair changes is estimated from its placement, and every
   # other net keeps its extracted parasitics.
   est::set_parasitics_src placement
@@ -184,12 +212,13 @@ if {$step eq "repair"} {
   # ahead of them, in up to six rounds. A leaf net whose port registers
   # arrive more than ECO_PORT_LATE_PS after the mean, behind a delay cell of
   # the tree stage, loses that cell first, in up to three rounds. Late
-  # registers in gated groups are left to the gate step above.
+  # registers in gated groups are left to the gate step above, and delay
+  # cells with a slow clock edge were sized up just above.
   if {[llength [get_clocks -quiet clk]] > 0} {
     set vt_tag [string map {VT ""} [lindex $::env(VT) 0]]
-    late_port_registers_advanced [port_register_clock_pins clk] $::env(ECO_PORT_LATE_PS) 3
-    early_port_registers_delayed [port_register_clock_pins clk] $::env(ECO_PORT_WINDOW_PS) 6 \
-      BUFx2_ASAP7_75t_$vt_tag {}
+    set port_pins [port_register_clock_pins clk]
+    late_port_registers_advanced $port_pins $::env(ECO_PORT_LATE_PS) 3
+    early_port_registers_delayed $port_pins $::env(ECO_PORT_WINDOW_PS) 6 BUFx2_ASAP7_75t_$vt_tag {}
   }
 
   # --------------------------------------------------------------------------
