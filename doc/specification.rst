@@ -626,6 +626,24 @@ with the extracted wires (groups more than 20 ps late), and puts delay cells
 ahead of the port registers of any leaf net that arrives more than 25 ps
 before the port registers' mean. The crossbar runs the same two scripts.
 
+On the top the routed wires move the port registers apart: run 17's first
+repair round found them between 497.2 and 572.4 ps around a mean of
+515.8 ps, against 530.1 to 588.1 ps around 547.1 ps on the tree stage's
+estimates, because the tree's long nets come out faster than estimated and
+the delay cells do not. The repair stage therefore also works on the late
+side and on the delay cells' edges (``flow/eco.tcl``, each round on the
+wires that the round before extracted):
+
+- a delay cell whose loads see more than 80 ps of clock slew at SS takes
+  the next stronger buffer, since the stage does not time TT, where the
+  sign-off limit is 60 ps, and the ratio of TT to SS is about 0.7 on these
+  nets;
+- a leaf net with a port register more than 35 ps after the port
+  registers' mean (``ECO_PORT_LATE_PS``) loses the delay cell that drives
+  it, which is about 50 ps at SS, so that the register lands inside the
+  47 ps window;
+- the early side then gets delay cells as before (25 ps).
+
 Every budget counts from the mean flop arrival, and the 5% derate acts on
 the part of two clock paths that they do not share. Below the trunk's centre
 this is each side's own tree, so a path between a slice and the top's
