@@ -71,7 +71,7 @@ bench on the RTL of the commit that holds this README.
 | Crossbar utilization, outline | 52%, square | 69.12 x 69.12 um, derived at 52%, 56.3% after placement repair | [runs/04](runs/04_placement.rst) |
 | Top outline, channels | channels <= 12 um | 434.16 x 313.20 um, 12 um channels, 8 um edge strips | [runs/14](runs/14_top_assembly.rst) |
 | SLVT share per level | <= 35% | 0% at every level (RVT and LVT only) | final databases |
-| Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.26% (run 15); slice 0.28% (run 15); top 0.73% on VDD and 0.99% on VSS at the bumps (run 14) | drop maps in `doc/images/` (runs 12 to 14) |
+| Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.25% on VDD and 0.26% on VSS, slice 0.18% and 0.17% (run 18); top 0.73% on VDD and 0.99% on VSS at the bumps (run 14) | drop maps in `doc/images/` (partitions run 18, top run 14) |
 | Sign-off at every level | SIGNOFF PASS | crossbar PASS (runs 15, 17, 18); slice PASS (run 18); top FAIL (run 14), not yet run on run 18's partitions | runs 14 and 18 |
 
 Each reset is tested alone by the bench, in mid-traffic and with an access
