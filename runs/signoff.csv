@@ -15,20 +15,20 @@ wgr_slice,timed_endpoints,30314
 wgr_slice,wire_length_um,379905
 wgr_top,bench_credit_loop_cycles,5
 wgr_top,bench_port_rate_pct,100
-wgr_top,cell_area_um2,2452.56
+wgr_top,cell_area_um2,2375.69
 wgr_top,core_area_um2,134369
 wgr_top,die_area_um2,135979
 wgr_top,excepted_endpoints,432
 wgr_top,exceptions,14
-wgr_top,hold_slack_ns,-0.017615
+wgr_top,hold_slack_ns,-0.004351
 wgr_top,max_delays_ns,0.943
 wgr_top,multicycles,19
 wgr_top,period_ns,0.943
-wgr_top,power_mw,170.909
-wgr_top,setup_slack_ns,0.044932
+wgr_top,power_mw,170.691
+wgr_top,setup_slack_ns,0.03582
 wgr_top,synth_cells,6218
 wgr_top,timed_endpoints,18858
-wgr_top,wire_length_um,304076
+wgr_top,wire_length_um,303899
 wgr_xbar,bench_credit_loop_cycles,5
 wgr_xbar,bench_port_rate_pct,100
 wgr_xbar,cell_area_um2,2932.33

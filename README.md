@@ -9,9 +9,9 @@ record to its home engine by a 256-entry node map, or keeps it local when the
 home engine's queues are above a programmed threshold, and queues it in one of
 four 256-flit SRAM banks toward the crossbar.
 
-![Floorplan of the routed top of run 14: the slice in four placements around the crossbar, the SRAMs, the top's cells by module and the clock trunk](doc/images/wgr_top_floorplan.png)
+![Floorplan of the routed top of run 19: the slice in four placements around the crossbar, the SRAMs, the top's cells by module and the clock trunk](doc/images/wgr_top_floorplan.png)
 
-The floorplan of the routed top of run 14, drawn by `scripts/layout_picture.py`
+The floorplan of the routed top of run 19 (its first repair round's database, on run 18's partitions), drawn by `scripts/layout_picture.py`
 (`make picture`) from the final databases of the top, the slice and the
 crossbar. One slice database is placed four times (u_slice0 R0, u_slice1 MY,
 u_slice2 MX, u_slice3 R180) around the crossbar, and the black corner mark
@@ -21,15 +21,19 @@ cells are coloured by module, and the red line is the clock trunk from the
 `clk` port to the five partition clock pins. Routed pictures of each level
 and drop maps of the grid are in `doc/images/`.
 
-The design is **not signed off**. Every level is routed to GDS with no
-router violation and has had the whole sign-off command run on it in both
-modes. Both partitions pass every check in run 18, a `make signoff` from a
+The design is **not signed off**. Every level is routed to GDS and has had
+the whole sign-off command run on it in both modes. Both partitions pass every check in run 18, a `make signoff` from a
 fresh clone of commit f07df16: the crossbar (as in runs 15 and 17) and the
 slice, whose `xb_rx` capture register now loads through enable flops
-([runs/18](runs/18_capture_enable_run.rst)). The top is open or failing on
-the items listed in `signoff/pending` and below: its last sign-off is run
-14, on run 12's slice; run 17's top routed with no violation, and run 18's
-top had not reached its sign-off run when this README was written. The RTL
+([runs/18](runs/18_capture_enable_run.rst)). The top fails: run 19 (the top
+on run 18's partitions, [runs/19](runs/19_top_on_run18.rst)) signed off its
+first repair round's database, since the second round's route stopped, and
+the sign-off command found the clock trunk's centre net open there (the
+south slice pair and the top's registers cut off from the clock), which the
+router had not reported; hold misses by 4.4 ps at FF on 9 endpoints. Its
+other checks pass, among them the port-register skew and clock-pin slew
+that failed in run 14, but the clock and timing figures rest on partial
+parasitics of that net. The RTL
 was frozen at commit f43741c; two changes since have a sign-off report as
 their reason: the registered in-flight read-back (commit 6740b7d, run 09)
 and the slice's `xb_rx` capture register on enable flops in place of a clock
@@ -45,12 +49,12 @@ The table below gives the state of each part of the hand-off.
 | Testbench, twelve runs | All pass; top-level mutants 29 of 30 (one more proved equivalent) and 20 of 20, slice 29 of 30 and 18 of 20, crossbar 26 of 30 and 17 of 20, the survivors argued in section 4 of [doc/design_review.rst](doc/design_review.rst); 100% of lines and branches, measured in CI |
 | Murphi models (`make model`) | Both pass at their smallest colliding sizes; the replaced rules fail as expected ([doc/models.rst](doc/models.rst)) |
 | Four-state reset check | Passes on the RTL (Icarus); fails on its deliberate fault |
-| Scan shift | Passes through every chain of each placed partition and of the assembled top of run 14 (nine chains, 4,597 shift cycles, Icarus); each fails on its deliberate fault |
-| Clock tree, routing, repair on the routed database, GDS, hand-off views | Every level, no router violation; the repair stage (`flow/eco.tcl`, two rounds) in the flow since run 15; views (LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS) and the stand-alone SDC by `make handoff-LEVEL` |
-| Full `signoff run`, func and shift | Crossbar PASS (runs 15, 17 and 18; run 15 recorded) and slice PASS (run 18; its figures within 2% of run 15's recorded ones, not recorded again), both from `make signoff` on a fresh clone of f07df16; top FAIL (run 14); run 17's top routed with no violation (setup +56.0 ps, hold -13.1 ps before its repair stage), and run 18's top had not reached sign-off when this README was written ([runs/18](runs/18_capture_enable_run.rst), [runs/17](runs/17_release_run.rst)) |
+| Scan shift | Passes through every chain of each placed partition (run 18) and of the assembled top of run 19 (nine chains, 4,597 shift cycles, Icarus, on the netlists); each fails on its deliberate fault |
+| Clock tree, routing, repair on the routed database, GDS, hand-off views | Every level; the partitions with no router violation (run 18); the top's first repair round left the trunk's centre net open with no violation reported and its second round's route stopped on that net (run 19); the repair stage (`flow/eco.tcl`, two rounds) in the flow since run 15, with late port registers and delay-cell edges on the top since run 19; views (LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS) and the stand-alone SDC by `make handoff-LEVEL` |
+| Full `signoff run`, func and shift | Crossbar PASS (runs 15, 17 and 18; run 15 recorded) and slice PASS (run 18; its figures within 2% of run 15's recorded ones, not recorded again), both from `make signoff` on a fresh clone of f07df16; top FAIL (run 19, recorded): the trunk's centre net open after the first repair round's route (parasitics, routing, lvs), hold -4.4 ps at FF (pending), every other check passed ([runs/19](runs/19_top_on_run18.rst), [runs/18](runs/18_capture_enable_run.rst)) |
 | Flat timing (`make flat-timing`) | Run on the sign-off netlists and SPEF of runs 12 to 14, four slice placements, func and shift, SS and FF: FAIL, setup -32.2 ps at SS inside the slice, hold -17.6 ps at SS (the top's scan path) and -32.9 ps at FF (`xb_rx_flit` into the slices); engine and control ports meet version 1 in every placement ([doc/flat_timing.rst](doc/flat_timing.rst), [runs/14](runs/14_top_assembly.rst)) |
 | Budget version 2 | Derivation scripted (`make budgets-v2`) and the constraints ready for it; the candidate from run 14 is not adopted while the top clock's offsets stand (`signoff/pending`) |
-| CI (`.ci/run`) | 19 of 19 steps pass, about 33 min on commit f07df16 beside run 18's partitions (in the working checkout, whose build/ held the unpacked libraries and the crossbar's synthesis from an aborted start); the last run on a fresh clone with an empty HOME is commit 86ade84's, about 17 min |
+| CI (`.ci/run`) | 19 of 19 steps pass on a fresh clone of commit 358a3f5 with an empty HOME, about 34 min beside run 19's top sign-off run (at low priority); later commits change only records and documents |
 
 ## Targets and results
 
@@ -59,7 +63,7 @@ bench on the RTL of the commit that holds this README.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, sign-off slack (setup at SS, hold at every corner) | >= 0 | crossbar +25.5 / +6.4 ps (runs 15, 17, 18); slice +3.8 / +4.7 ps (run 18); top +44.9 ps setup, hold -17.6 ps at SS and -7.7 ps at FF (run 14) | [runs/18](runs/18_capture_enable_run.rst), [runs/14](runs/14_top_assembly.rst) |
+| Core clock, sign-off slack (setup at SS, hold at every corner) | >= 0 | crossbar +25.5 / +6.4 ps (runs 15, 17, 18); slice +3.8 / +4.7 ps (run 18); top +35.8 ps setup, hold -4.4 ps at FF (run 19, on partial parasitics of the open trunk net) | [runs/18](runs/18_capture_enable_run.rst), [runs/19](runs/19_top_on_run18.rst) |
 | Core clock, flat across the hierarchy | >= 0 | setup -32.2 ps at SS (inside the slice), hold -17.6 ps at SS and -32.9 ps at FF (`xb_rx_flit` into the slices); engine ports +36.7 ps setup and +5.3 ps hold at worst | [runs/14](runs/14_top_assembly.rst) |
 | Top clock, port to partition pin and spread | 150 ps, 10 ps | 142.4 to 172.9 ps, spread 30.5 ps | [runs/14](runs/14_top_assembly.rst), specification 8.2 |
 | Sustained rate, lowest of ten port rates | 100% | 100% | bench `+test=workload`, `FIGURE port_rate_pct` |
@@ -71,8 +75,8 @@ bench on the RTL of the commit that holds this README.
 | Crossbar utilization, outline | 52%, square | 69.12 x 69.12 um, derived at 52%, 56.3% after placement repair | [runs/04](runs/04_placement.rst) |
 | Top outline, channels | channels <= 12 um | 434.16 x 313.20 um, 12 um channels, 8 um edge strips | [runs/14](runs/14_top_assembly.rst) |
 | SLVT share per level | <= 35% | 0% at every level (RVT and LVT only) | final databases |
-| Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.25% on VDD and 0.26% on VSS, slice 0.18% and 0.17% (run 18); top 0.73% on VDD and 0.99% on VSS at the bumps (run 14) | drop maps in `doc/images/` (partitions run 18, top run 14) |
-| Sign-off at every level | SIGNOFF PASS | crossbar PASS (runs 15, 17, 18); slice PASS (run 18); top FAIL (run 14), not yet run on run 18's partitions | runs 14 and 18 |
+| Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.25% on VDD and 0.26% on VSS, slice 0.18% and 0.17% (run 18); top 0.73% on VDD and 0.99% on VSS at the bumps (run 19, as in run 14) | drop maps in `doc/images/` (partitions run 18, top run 19) |
+| Sign-off at every level | SIGNOFF PASS | crossbar PASS (runs 15, 17, 18); slice PASS (run 18); top FAIL (run 19, on run 18's partitions) | runs 18 and 19 |
 
 Each reset is tested alone by the bench, in mid-traffic and with an access
 in the first cycle after it ends: the core reset `rst_n` in
