@@ -383,6 +383,134 @@ if {$step eq "repair"} {
 # ============================================================================
 # Detailed route of the changed nets
 # ============================================================================
+
+# Nets held through the route
+# The router reads a kept wire at its layer's default width, not at the
+# width of the net's non-default rule, and from its fourth iteration on it
+# rips up and routes again any net near a violation. In run 19 the first
+# round's route rerouted the trunk's centre net (rule clock_trunk, three
+# widths) and left it open: the south slice pair's group buffer and the
+# top's register tree were cut off from the centre buffer, and the router
+# reported no violation. The router routes no special net and takes its
+# special wires as fixed metal at their drawn size, and its write-back
+# destroys every wire attached to a net. So each net with a non-default
+# rule whose wire was kept is held as a special net for the route: its
+# shapes are copied to special wires, its wire is detached and its guides
+# are taken off. After the route the wire is attached again, unchanged, and
+# the special wires go.
+
+# Shapes of a routed wire: segments and vias from its paths, and the
+# router's patches, which the path iterator leaves out, from the wire's
+# codes (a patch is a rectangle relative to the last point).
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths  [odb::dbWirePathItr]
+  set path   [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $pshape]} {
+      set shape [$pshape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via $via {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list rect [$shape getTechLayer] \
+                          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  # Decoder codes: 0 to 3 start a path, 4 and 5 are points, 6 and 7 vias,
+  # 8 a patch, 12 the end.
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer NULL
+  set point {0 0}
+  while {[set code [$decoder next]] != 12} {
+    switch -- $code {
+      0 - 1 - 2 - 3 {
+        set layer [$decoder getLayer]
+      }
+      4 {
+        set point [$decoder getPoint]
+      }
+      5 {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+      }
+      6 - 7 {
+        set via [expr {$code == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+        if {[$via getBottomLayer] eq $layer} {
+          set layer [$via getTopLayer]
+        } else {
+          set layer [$via getBottomLayer]
+        }
+      }
+      8 {
+        set index [$decoder getJunctionId]
+        lassign $point x y
+        lappend shapes [list rect $layer \
+                          [expr {$x + [$wire getData $index]}] \
+                          [expr {$y + [$wire getData [expr {$index + 1}]]}] \
+                          [expr {$x + [$wire getData [expr {$index + 2}]]}] \
+                          [expr {$y + [$wire getData [expr {$index + 3}]]}]]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc held_nets {block} {
+  set held [dict create]
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape - via x y
+        odb::dbSBox_create $swire $via $x $y STRIPE
+      } else {
+        lassign $shape - layer x1 y1 x2 y2
+        # The router reads an undirected special wire as a path along its
+        # longer side, or along the side of odd length, and cannot read one
+        # that is odd both ways.
+        if {($x2 - $x1) % 2 == 1 && ($y2 - $y1) % 2 == 1} {
+          error "eco: shape of [$net getName] on [$layer getName] is odd in both directions"
+        }
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
+      }
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    dict set held [$net getName] [list $net $wire $swire $guides]
+  }
+  return $held
+}
+
+proc released_nets {held} {
+  dict for {name entry} $held {
+    lassign $entry net wire swire guides
+    if {[$net getWire] ne "NULL"} {
+      error "eco: the router wrote a wire for the held net $name"
+    }
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+    foreach guide $guides {
+      odb::dbGuide_create $net {*}$guide
+    }
+  }
+}
 # The router sweeps the whole block and needs about 16 GiB on the slice,
 # so it runs in a session of its own, free of the repair session's
 # parasitics.
@@ -424,12 +552,16 @@ if {$step eq "route"} {
     # The thread count is pinned, because the router's result depends on it.
     set_thread_count $::env(ECO_ROUTE_THREADS)
 
+    set held [held_nets [ord::get_db_block]]
+    puts "eco: [dict size $held] nets with a non-default rule held for the route"
+
     detailed_route \
       -output_drc           $report_dir/${prefix}_drc.rpt \
       -drc_report_iter_step 10 \
       -verbose              1
 
     set drc_count [drt::detailed_route_num_drvs]
+    released_nets $held
   }
 
   check_antennas -report_file $report_dir/${prefix}_antennas.rpt
