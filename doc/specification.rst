@@ -644,6 +644,22 @@ wires that the round before extracted):
   47 ps window;
 - the early side then gets delay cells as before (25 ps).
 
+The trunk and the tree's nets keep their first detailed route through both
+repair rounds. In run 19 the first round's route rerouted the trunk's
+centre net (rule ``clock_trunk``, three widths and two spacings) and left it
+open, with no violation reported: the south slice pair's group buffer and
+the head of the top's register tree were cut off from the centre buffer, and
+sign-off failed routing, LVS and parasitics on that net. The router reads a
+kept wire at its layer's default width, whatever the net's non-default
+rule, and from its fourth iteration on it routes again any net near a
+violation. The route step of the repair stage (``flow/eco.tcl``) therefore
+holds every net with a non-default rule whose wire the repair kept as a
+special net while the router runs: its segments, vias and patches are copied
+to special wires, which the router takes as fixed metal at their drawn size,
+and its own wire is detached, since the router's write-back destroys every
+wire attached to a net. After the route the same wire is attached again and
+the copies go.
+
 Every budget counts from the mean flop arrival, and the 5% derate acts on
 the part of two clock paths that they do not share. Below the trunk's centre
 this is each side's own tree, so a path between a slice and the top's
