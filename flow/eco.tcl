@@ -398,6 +398,12 @@ if {$step eq "repair"} {
 # shapes are copied to special wires, its wire is detached and its guides
 # are taken off. After the route the wire is attached again, unchanged, and
 # the special wires go.
+# The held nets' pins also lose their preferred access points. The router
+# gives a pin of a special net none of its own, and where it recomputes the
+# pin access of that pin's cell it left the old one dangling: its
+# write-back then stopped with signal 11 in dbITerm::setAccessPoint, after
+# a route with no violation (run 20's first attempt; pin_access alone on
+# the repair database crashes the same way, and not once they are cleared).
 
 # Shapes of a routed wire: segments and vias from its paths, and the
 # router's patches, which the path iterator leaves out, from the wire's
@@ -490,6 +496,9 @@ proc held_nets {block} {
       lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
     }
     $net clearGuides
+    foreach iterm [$net getITerms] {
+      $iterm clearPrefAccessPoints
+    }
     $wire detach
     $net setSpecial
     dict set held [$net getName] [list $net $wire $swire $guides]
