@@ -123,9 +123,19 @@ $(FLOW_DIR)/%/5_4_eco.odb: $(FLOW_DIR)/%/5_4_eco.stamp
 	$(call run,$*,5_4_eco_2_repair,env ECO_STEP=repair ECO_ROUND=2 $(OPENROAD) flow/eco.tcl)
 	$(call run,$*,5_4_eco_2_route,sh flow/eco_route.sh 2)
 
+# Third repair round, on the second round's extracted wires
+$(FLOW_DIR)/%/5_5_eco.stamp: $(FLOW_DIR)/%/5_4_eco.odb FORCE
+	$(call stamp,$*,$(FLOW_DIR)/$*/5_4_eco.odb $(FLOW_DIR)/$*/5_4_eco.spef flow/eco.tcl flow/eco_route.sh flow/clock_gates.tcl \
+	  flow/clock_procs.tcl \
+	  $(call timing_files,$*),$(ECO_SETTINGS))
+
+$(FLOW_DIR)/%/5_5_eco.odb: $(FLOW_DIR)/%/5_5_eco.stamp
+	$(call run,$*,5_4_eco_3_repair,env ECO_STEP=repair ECO_ROUND=3 $(OPENROAD) flow/eco.tcl)
+	$(call run,$*,5_4_eco_3_route,sh flow/eco_route.sh 3)
+
 # Final database, netlist and parasitics
-$(FLOW_DIR)/%/6_final.stamp: $(FLOW_DIR)/%/5_4_eco.odb FORCE
-	$(call stamp,$*,$(FLOW_DIR)/$*/5_4_eco.odb flow/finish.tcl $(call timing_files,$*),$(FINISH_SETTINGS))
+$(FLOW_DIR)/%/6_final.stamp: $(FLOW_DIR)/%/5_5_eco.odb FORCE
+	$(call stamp,$*,$(FLOW_DIR)/$*/5_5_eco.odb flow/finish.tcl $(call timing_files,$*),$(FINISH_SETTINGS))
 
 $(FLOW_DIR)/%/6_final.odb: $(FLOW_DIR)/%/6_final.stamp
 	$(call run,$*,6_final,env FINISH_STEP=final $(OPENROAD) flow/finish.tcl)
@@ -153,7 +163,7 @@ $(foreach level,$(BACKEND_LEVELS),$(eval $(call view_rules,$(level))))
 
 .SECONDARY: $(foreach level,$(BACKEND_LEVELS),$(addprefix $(FLOW_DIR)/$(level)/, \
   5_1_cts.stamp 5_1_cts.odb 5_2_global_route.stamp 5_2_global_route.odb 5_3_detail_route.stamp \
-  5_3_detail_route.odb 5_4_eco.stamp 5_4_eco.odb 6_final.stamp 6_final.odb 6_final.def 6_final.v \
+  5_3_detail_route.odb 5_4_eco.stamp 5_4_eco.odb 5_5_eco.stamp 5_5_eco.odb 6_final.stamp 6_final.odb 6_final.def 6_final.v \
   6_final.spef 6_final.sdc 6_final.gds views/$(level).lef views/$(level)_slow.lib \
   views/$(level)_typical.lib views/$(level)_fast.lib))
 
@@ -169,8 +179,9 @@ global-route-%: $(FLOW_DIR)/%/5_2_global_route.odb
 route-%: $(FLOW_DIR)/%/5_3_detail_route.odb
 	@cat $(FLOW_DIR)/$*/reports/5_3_detail_route_summary.txt
 
-eco-%: $(FLOW_DIR)/%/5_4_eco.odb
-	@cat $(FLOW_DIR)/$*/reports/5_4_eco_1_summary.txt $(FLOW_DIR)/$*/reports/5_4_eco_2_summary.txt
+eco-%: $(FLOW_DIR)/%/5_5_eco.odb
+	@cat $(FLOW_DIR)/$*/reports/5_4_eco_1_summary.txt $(FLOW_DIR)/$*/reports/5_4_eco_2_summary.txt \
+	  $(FLOW_DIR)/$*/reports/5_4_eco_3_summary.txt
 
 final-%: $(FLOW_DIR)/%/6_final.odb
 	@cat $(FLOW_DIR)/$*/reports/6_final_summary.txt

@@ -9,13 +9,16 @@ set step       $::env(ECO_STEP)
 set report_dir $level_dir/reports
 file mkdir $report_dir
 
-# The repair runs in two rounds. The changed nets are timed on placement
-# estimates until they are routed, and the second round sees the wires
-# that the first one extracted.
+# The repair runs in three rounds. The changed nets are timed on placement
+# estimates until they are routed, and each round sees the wires that the
+# one before extracted. The third is its own stage (5_5_eco): in run 20 the
+# second round's gate step and hold buffers left 15 hold endpoints on the
+# routed wires (-6.7 ps at SS, -2.8 ps at FF), against +5.5 ps and +5.0 ps
+# on its estimates. A round that changes nothing keeps its input's routing.
 set round  $::env(ECO_ROUND)
 set prefix 5_4_eco_$round
-set input  [lindex {5_3_detail_route 5_4_eco_1} [expr {$round - 1}]]
-set output [lindex {5_4_eco_1 5_4_eco} [expr {$round - 1}]]
+set input  [lindex {5_3_detail_route 5_4_eco_1 5_4_eco} [expr {$round - 1}]]
+set output [lindex {5_4_eco_1 5_4_eco 5_5_eco} [expr {$round - 1}]]
 
 set ::clock_tree_built 1
 

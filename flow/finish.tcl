@@ -19,7 +19,7 @@ set ::clock_tree_built 1
 # Final database, netlist and parasitics
 # ============================================================================
 if {$step eq "final"} {
-  open_stage 5_4_eco.odb
+  open_stage 5_5_eco.odb
 
   # Fill check
   # The rows were filled ahead of the router, since the decap cells' M1
