@@ -644,8 +644,8 @@ wires that the round before extracted):
   47 ps window;
 - the early side then gets delay cells as before (25 ps).
 
-The trunk and the tree's nets keep their first detailed route through both
-repair rounds. In run 19 the first round's route rerouted the trunk's
+The trunk and the tree's nets keep their first detailed route through every
+repair round (three since run 20). In run 19 the first round's route rerouted the trunk's
 centre net (rule ``clock_trunk``, three widths and two spacings) and left it
 open, with no violation reported: the south slice pair's group buffer and
 the head of the top's register tree were cut off from the centre buffer, and
@@ -657,8 +657,10 @@ holds every net with a non-default rule whose wire the repair kept as a
 special net while the router runs: its segments, vias and patches are copied
 to special wires, which the router takes as fixed metal at their drawn size,
 and its own wire is detached, since the router's write-back destroys every
-wire attached to a net. After the route the same wire is attached again and
-the copies go.
+wire attached to a net. Their pins lose their preferred access points,
+since the router left a stale one on a pin of a special net and its
+write-back stopped on it (run 20). After the route the same wire is attached
+again and the copies go.
 
 Every budget counts from the mean flop arrival, and the 5% derate acts on
 the part of two clock paths that they do not share. Below the trunk's centre
