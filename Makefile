@@ -153,9 +153,9 @@ flat-timing-bad:
 # ----------------------------------------------------------------------------
 # Slice port slack by budget version
 # ----------------------------------------------------------------------------
-# Each version is VERSION RUN FILE. Version 1 is run 10's flat timing, kept
+# Each version is VERSION RUN FILE. Version 1 is run 20's flat timing, kept
 # in runs/ as written by scripts/flat_timing.py.
-BUDGET_V1 ?= 1 10 runs/flat_timing_run10.csv
+BUDGET_V1 ?= 1 20 runs/flat_timing_run20.csv
 BUDGET_V2 ?=
 
 .PHONY: budget-table budget-table-bad

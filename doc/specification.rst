@@ -1189,28 +1189,28 @@ Depth 5 is kept, because depth 6 adds about 2,300 crossbar cells and moves the
 total further from 105,000. The slice is 33% above its estimate and the
 crossbar 55% below, so the die is about 11% wider and 4% taller than planned.
 
-As routed, the router holds 177,479 cells, of which synthesis gave 126,730
-(4 x 27,421 + 10,823 + 6,223). Depth 5 is still the nearer of the two
-settings to 105,000 cells, so the corrected figures above stand, and no logic
-is added or removed to meet the plan. The table below splits the routed count of each
-level by kind, from the final databases of run 08 (crossbar), run 09 (slice)
-and run 10 (top) as ``make cell-breakdown`` reads them. The router column
-counts the slice four times.
+As routed, the router holds 179,641 cells, of which synthesis and the scan
+swap gave 127,792. Depth 5 is still the nearer of the two settings to
+105,000 cells, so the corrected figures above stand, and no logic is added
+or removed to meet the plan. The table below splits the routed count of each
+level by kind, from the final databases of run 18 (slice and crossbar) and
+run 20 (top) as ``make cell-breakdown`` reads them. The router column counts
+the slice four times.
 
 .. table:: Cells as routed, by kind
 
    ===================  =============  ================  ===========  ========
-   Kind                 Slice, run 09  Crossbar, run 08  Top, run 10  Router
+   Kind                 Slice, run 18  Crossbar, run 18  Top, run 20  Router
    ===================  =============  ================  ===========  ========
-   Logic                20,284         6,543             2,981        90,660
-   Scan flops           7,094          4,241             3,196        35,813
+   Logic                20,565         6,543             2,981        91,784
+   Scan flops           7,095          4,241             3,196        35,817
    Other flops          0              0                 10           10
-   Clock gates          29             30                28           174
-   Clock tree           1,194          988               855          6,619
-   Hold buffers         2,645          2,915             3,691        17,186
-   Timing repair        5,222          2,463             3,655        27,006
+   Clock gates          28             30                28           170
+   Clock tree           1,177          993               841          6,542
+   Hold buffers         2,869          3,497             3,383        18,356
+   Timing repair        5,204          2,463             3,672        26,951
    Tie cells            0              0                 11           11
-   Cells                36,468         17,180            14,427       177,479
+   Cells                36,938         17,767            14,122       179,641
    Tap and endcap       3,450          746               8,772        23,318
    ===================  =============  ================  ===========  ========
 
@@ -1220,12 +1220,12 @@ cells) and every master of type CORE_WELLTAP, so the tap and endcap cells
 below the total are not part of it. Flops, clock gates and tie cells are
 classed by their master, and the other cells by the instance names that
 synthesis and the back-end tools give them. The other flops are the top's ten
-synchronizer and reset flops, which stay out of the scan chains. The
-synthesized kinds come to 126,668 cells, 62 fewer than synthesis gave. The
-back end adds 50,811 cells, 29% of the router. Timing repair gives 27,006 of
-them (10,119 fanout buffers, 5,775 port buffers, 5,647 load-slew and 5,149
-long-wire repeaters), hold repair 17,186, and the clock trees 6,619, of which
-2,214 are dummy loads.
+synchronizer and reset flops, which stay out of the scan chains. The back end
+adds 51,849 cells, 29% of the router: timing repair 26,951 (among them
+repair_design's fanout buffers 10,265, load-slew repeaters 5,637 and long-wire
+repeaters 5,011, and 5,775 port buffers), hold repair 18,356, and the clock
+trees 6,542, of which 2,224 are dummy loads. The top's hold buffers are
+3,383, against 3,691 in run 10 before the trunk.
 
 
 15 Power and IR drop

@@ -34,6 +34,7 @@ Run     Level                          Stage       WNS       TNS      Hold   Ove
 18      ``wgr_xbar``                   sign-off    25.5      0.0      6.4    0         0      17,767 cells, 2,932 um2
 18      ``wgr_slice``                  sign-off    3.8       0.0      4.7    0         0      36,938 cells, 5,967 um2
 19      ``wgr_top``                    sign-off    35.8      0.0      -4.4   0         2      13,431 cells, 2,376 um2
+20      ``wgr_top``                    sign-off    47.7      0.0      -2.8   0         0      14,122 cells, 2,426 um2
 ======  =============================  ==========  ========  =======  =====  ========  =====  =========================
 
 Records:
@@ -57,3 +58,4 @@ Records:
 - `17 make signoff from a fresh clone, partial <17_release_run.rst>`_
 - `18 make signoff with the capture register on enable flops, partial <18_capture_enable_run.rst>`_
 - `19 The top on run 18's partitions, with late port repair <19_top_on_run18.rst>`_
+- `20 The top with the clock nets held through the repair route <20_top_trunk_held.rst>`_

@@ -9,9 +9,9 @@ record to its home engine by a 256-entry node map, or keeps it local when the
 home engine's queues are above a programmed threshold, and queues it in one of
 four 256-flit SRAM banks toward the crossbar.
 
-![Floorplan of the routed top of run 19: the slice in four placements around the crossbar, the SRAMs, the top's cells by module and the clock trunk](doc/images/wgr_top_floorplan.png)
+![Floorplan of the routed top of run 20: the slice in four placements around the crossbar, the SRAMs, the top's cells by module and the clock trunk](doc/images/wgr_top_floorplan.png)
 
-The floorplan of the routed top of run 19 (its first repair round's database, on run 18's partitions), drawn by `scripts/layout_picture.py`
+The floorplan of the routed top of run 20 (on run 18's partitions), drawn by `scripts/layout_picture.py`
 (`make picture`) from the final databases of the top, the slice and the
 crossbar. One slice database is placed four times (u_slice0 R0, u_slice1 MY,
 u_slice2 MX, u_slice3 R180) around the crossbar, and the black corner mark
@@ -25,15 +25,14 @@ The design is **not signed off**. Every level is routed to GDS and has had
 the whole sign-off command run on it in both modes. Both partitions pass every check in run 18, a `make signoff` from a
 fresh clone of commit f07df16: the crossbar (as in runs 15 and 17) and the
 slice, whose `xb_rx` capture register now loads through enable flops
-([runs/18](runs/18_capture_enable_run.rst)). The top fails: run 19 (the top
-on run 18's partitions, [runs/19](runs/19_top_on_run18.rst)) signed off its
-first repair round's database, since the second round's route stopped, and
-the sign-off command found the clock trunk's centre net open there (the
-south slice pair and the top's registers cut off from the clock), which the
-router had not reported; hold misses by 4.4 ps at FF on 9 endpoints. Its
-other checks pass, among them the port-register skew and clock-pin slew
-that failed in run 14, but the clock and timing figures rest on partial
-parasitics of that net. The RTL
+([runs/18](runs/18_capture_enable_run.rst)). The top of run 20 (on run 18's
+partitions, [runs/20](runs/20_top_trunk_held.rst)) passes every check but
+one: hold misses by 2.8 ps at FF at one endpoint of the D2D adapter, which
+`signoff/pending` lists. Its sign-off run ends SIGNOFF FAIL all the same: its levels check found no run of each partition's own that judged the partition GDS it read, which also left the partitions' power out of the top's power and IR figures; run 18's partition runs were not repeated on those files. The repair stage now holds the clock
+trunk and tree nets out of its route, which mends the open trunk net of run
+19, and runs a third round. Flat timing of run 20 meets setup everywhere and
+fails only on that endpoint; every slice port meets budget version 1 in all
+four placements. The RTL
 was frozen at commit f43741c; two changes since have a sign-off report as
 their reason: the registered in-flight read-back (commit 6740b7d, run 09)
 and the slice's `xb_rx` capture register on enable flops in place of a clock
@@ -49,12 +48,12 @@ The table below gives the state of each part of the hand-off.
 | Testbench, twelve runs | All pass; top-level mutants 29 of 30 (one more proved equivalent) and 20 of 20, slice 29 of 30 and 18 of 20, crossbar 26 of 30 and 17 of 20, the survivors argued in section 4 of [doc/design_review.rst](doc/design_review.rst); 100% of lines and branches, measured in CI |
 | Murphi models (`make model`) | Both pass at their smallest colliding sizes; the replaced rules fail as expected ([doc/models.rst](doc/models.rst)) |
 | Four-state reset check | Passes on the RTL (Icarus); fails on its deliberate fault |
-| Scan shift | Passes through every chain of each placed partition (run 18) and of the assembled top of run 19 (nine chains, 4,597 shift cycles, Icarus, on the netlists); each fails on its deliberate fault |
-| Clock tree, routing, repair on the routed database, GDS, hand-off views | Every level; the partitions with no router violation (run 18); the top's first repair round left the trunk's centre net open with no violation reported and its second round's route stopped on that net (run 19); the repair stage (`flow/eco.tcl`, two rounds) in the flow since run 15, with late port registers and delay-cell edges on the top since run 19; views (LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS) and the stand-alone SDC by `make handoff-LEVEL` |
-| Full `signoff run`, func and shift | Crossbar PASS (runs 15, 17 and 18; run 15 recorded) and slice PASS (run 18; its figures within 2% of run 15's recorded ones, not recorded again), both from `make signoff` on a fresh clone of f07df16; top FAIL (run 19, recorded): the trunk's centre net open after the first repair round's route (parasitics, routing, lvs), hold -4.4 ps at FF (pending), every other check passed ([runs/19](runs/19_top_on_run18.rst), [runs/18](runs/18_capture_enable_run.rst)) |
-| Flat timing (`make flat-timing`) | Run on the sign-off netlists and SPEF of runs 12 to 14, four slice placements, func and shift, SS and FF: FAIL, setup -32.2 ps at SS inside the slice, hold -17.6 ps at SS (the top's scan path) and -32.9 ps at FF (`xb_rx_flit` into the slices); engine and control ports meet version 1 in every placement ([doc/flat_timing.rst](doc/flat_timing.rst), [runs/14](runs/14_top_assembly.rst)) |
-| Budget version 2 | Derivation scripted (`make budgets-v2`) and the constraints ready for it; the candidate from run 14 is not adopted while the top clock's offsets stand (`signoff/pending`) |
-| CI (`.ci/run`) | 19 of 19 steps pass on a fresh clone of commit 358a3f5 with an empty HOME, about 34 min beside run 19's top sign-off run (at low priority); later commits change only records and documents |
+| Scan shift | Passes through every chain of each placed partition (run 18) and of the assembled top of run 20 (nine chains, 4,597 shift cycles, Icarus, on the netlists); each fails on its deliberate fault |
+| Clock tree, routing, repair on the routed database, GDS, hand-off views | Every level; the partitions with no router violation (run 18); the top with no router violation and its clock trunk connected (run 20; run 19's repair route had left the trunk's centre net open); the repair stage (`flow/eco.tcl`) in the flow since run 15, with late port registers and delay-cell edges on the top since run 19, the clock nets with a non-default rule held out of its route and a third round since run 20; views (LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS) and the stand-alone SDC by `make handoff-LEVEL` |
+| Full `signoff run`, func and shift | Crossbar PASS (runs 15, 17 and 18; run 15 recorded) and slice PASS (run 18; its figures within 2% of run 15's recorded ones, not recorded again), both from `make signoff` on a fresh clone of f07df16; top FAIL (run 20, figures not recorded): levels (no partition run of its own on the GDS it read) and hold -2.8 ps at FF at one endpoint (pending); every other check passed, routing, lvs, parasitics and drc among them ([runs/20](runs/20_top_trunk_held.rst), [runs/18](runs/18_capture_enable_run.rst)) |
+| Flat timing (`make flat-timing`) | Run on the sign-off netlists and SPEF of run 18's partitions and run 20's top, four slice placements, func and shift, SS and FF: FAIL on hold only, -2.8 ps at FF at the top's own endpoint; setup +3.8 ps at SS; every slice port meets version 1 in every placement (engine ports +26.5 ps setup, +9.2 ps hold at worst) ([doc/budget_slack.rst](doc/budget_slack.rst), [runs/20](runs/20_top_trunk_held.rst)) |
+| Budget version 2 | Derivation scripted (`make budgets-v2`) and the constraints ready for it; a candidate derived once from run 20's flat timing, not adopted, since re-closing every level against it is a clean `make signoff` that was not run (`signoff/pending`, [runs/20](runs/20_top_trunk_held.rst)) |
+| CI (`.ci/run`) | 19 of 19 steps pass on a fresh clone of commit a973555 with an empty HOME and a bare PATH (the distribution's Python, pytest from its package), about 38 min beside run 20's repair route (at low priority); later commits change the repair stage, records and documents |
 
 ## Targets and results
 
@@ -63,20 +62,20 @@ bench on the RTL of the commit that holds this README.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, sign-off slack (setup at SS, hold at every corner) | >= 0 | crossbar +25.5 / +6.4 ps (runs 15, 17, 18); slice +3.8 / +4.7 ps (run 18); top +35.8 ps setup, hold -4.4 ps at FF (run 19, on partial parasitics of the open trunk net) | [runs/18](runs/18_capture_enable_run.rst), [runs/19](runs/19_top_on_run18.rst) |
-| Core clock, flat across the hierarchy | >= 0 | setup -32.2 ps at SS (inside the slice), hold -17.6 ps at SS and -32.9 ps at FF (`xb_rx_flit` into the slices); engine ports +36.7 ps setup and +5.3 ps hold at worst | [runs/14](runs/14_top_assembly.rst) |
+| Core clock, sign-off slack (setup at SS, hold at every corner) | >= 0 | crossbar +25.5 / +6.4 ps (runs 15, 17, 18); slice +3.8 / +4.7 ps (run 18); top +47.7 ps setup, hold -2.8 ps at FF at one endpoint (run 20) | [runs/18](runs/18_capture_enable_run.rst), [runs/20](runs/20_top_trunk_held.rst) |
+| Core clock, flat across the hierarchy | >= 0 | setup +3.8 ps at SS; hold +13.2 ps at SS and -2.8 ps at FF (the top's own endpoint); engine ports +26.5 ps setup and +9.2 ps hold at worst | [runs/20](runs/20_top_trunk_held.rst) |
 | Top clock, port to partition pin and spread | 150 ps, 10 ps | 142.4 to 172.9 ps, spread 30.5 ps | [runs/14](runs/14_top_assembly.rst), specification 8.2 |
 | Sustained rate, lowest of ten port rates | 100% | 100% | bench `+test=workload`, `FIGURE port_rate_pct` |
 | Crossbar credit loop | <= 5 cycles | 5 cycles | bench `+test=workload`, `FIGURE credit_loop_cycles` |
 | Cells, synthesized | 105,000 | 126,950 (4 x 27,476 + 10,823 + 6,223) | synthesis of runs 12 to 14 |
-| Cells, as routed | about 105,000 | 186,364 (4 x 38,593 + 17,442 + 14,550): synthesis gave 126,950, and hold buffers 26,096, timing repair 26,820 and clock trees 6,540 | runs 12 to 14; breakdown by kind in specification 14.6 (`make cell-breakdown`) |
+| Cells, as routed | about 105,000 | 179,641 (4 x 36,938 + 17,767 + 14,122): synthesis and the scan swap gave 127,792, and timing repair 26,951, hold buffers 18,356 and clock trees 6,542 | runs 18 and 20; breakdown by kind in specification 14.6 (`make cell-breakdown`) |
 | SRAMs | 20 | 20 | netlists |
 | Slice utilization, outline | 54%, 2:1 | 203.04 x 101.52 um (held from run 08), 58.0% after placement | [runs/12](runs/12_slice_fixes.rst) |
 | Crossbar utilization, outline | 52%, square | 69.12 x 69.12 um, derived at 52%, 56.3% after placement repair | [runs/04](runs/04_placement.rst) |
 | Top outline, channels | channels <= 12 um | 434.16 x 313.20 um, 12 um channels, 8 um edge strips | [runs/14](runs/14_top_assembly.rst) |
 | SLVT share per level | <= 35% | 0% at every level (RVT and LVT only) | final databases |
-| Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.25% on VDD and 0.26% on VSS, slice 0.18% and 0.17% (run 18); top 0.73% on VDD and 0.99% on VSS at the bumps (run 19, as in run 14) | drop maps in `doc/images/` (partitions run 18, top run 19) |
-| Sign-off at every level | SIGNOFF PASS | crossbar PASS (runs 15, 17, 18); slice PASS (run 18); top FAIL (run 19, on run 18's partitions) | runs 18 and 19 |
+| Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.25% on VDD and 0.26% on VSS, slice 0.18% and 0.17% (run 18); top 0.44% on VDD and 0.43% on VSS at the bumps (run 20, without the partitions' power, see its levels check; run 19 gave 0.73% and 0.99%) | drop maps in `doc/images/` (partitions run 18, top run 20) |
+| Sign-off at every level | SIGNOFF PASS | crossbar PASS (runs 15, 17, 18); slice PASS (run 18); top FAIL (run 20, on run 18's partitions): levels, and hold at FF at one endpoint | runs 18 and 20 |
 
 Each reset is tested alone by the bench, in mid-traffic and with an access
 in the first cycle after it ends: the core reset `rst_n` in
