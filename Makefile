@@ -177,16 +177,19 @@ budget-table-bad:
 # Port budgets, version 2
 # ----------------------------------------------------------------------------
 # Derived once from one flat-timing run: FLAT is its folder or its
-# flat_timing.csv, with partition_ports.csv beside it, and RUN its number.
-FLAT ?=
-RUN  ?=
+# flat_timing.csv, PORTS its partition_ports.csv (default beside FLAT), and
+# RUN its number. Version 2 came from run 20's tables as committed:
+#   make budgets-v2 FLAT=runs/flat_timing_run20.csv PORTS=runs/partition_ports_run20.csv.gz RUN=20
+FLAT  ?=
+PORTS ?=
+RUN   ?=
 
 .PHONY: budgets-v2 budgets-v2-bad
 
 budgets-v2:
 	@test -n "$(FLAT)" -a -n "$(RUN)" || { echo "budgets-v2: give FLAT=<csv or folder> RUN=<n>"; exit 1; }
-	python3 scripts/derive_budgets.py --flat $(FLAT) --run $(RUN) --out constraints/budgets_v2.tcl \
-	  --details build/budgets_v2/real_delays.csv
+	python3 scripts/derive_budgets.py --flat $(FLAT) $(if $(PORTS),--ports $(PORTS)) --run $(RUN) \
+	  --out constraints/budgets_v2.tcl --details build/budgets_v2/real_delays.csv
 
 # Must fail: no rows of the R180 placement, and one port of MY missing
 budgets-v2-bad:

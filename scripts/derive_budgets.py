@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import gzip
 import math
 import os
 import pathlib
@@ -218,9 +219,11 @@ def derivation_groups(level, groups):
 # ----------------------------------------------------------------------------
 def read_rows(path, columns):
     try:
-        with open(path, newline="") as stream:
+        # A kept run's port table is committed compressed
+        opener = gzip.open if path.suffix == ".gz" else open
+        with opener(path, "rt", newline="") as stream:
             rows = list(csv.reader(stream))
-    except (OSError, UnicodeDecodeError, csv.Error) as error:
+    except (OSError, EOFError, UnicodeDecodeError, csv.Error) as error:
         raise InputError(f"{relative(path)}: {error}")
     if not rows or rows[0] != columns:
         raise InputError(f"{relative(path)} line 1: not the header of {path.name}")
