@@ -690,6 +690,17 @@ it 18.5 ps short. The register branch was matched in the same way and came
 out 34 ps ahead of the slices' mean. These three offsets are what budget
 version 2 has to carry across the boundaries.
 
+Run 20's top, built by the same scripts on run 18's partitions, gave the
+figures below at its tree stage (placement estimates, the top's
+``reports/5_1_clock_structure.txt``): partition pins at 135.6 to 151.7 ps,
+16.1 ps apart; slices' mean flop arrival 530.4 to 532.9 ps; the crossbar's
+571.2 ps and the top registers' 571.9 ps. The crossbar and the top's
+registers now arrive about 40 ps after the slices rather than ahead of
+them. The targets of 10 ps for the pin spread and of the crossbar's and the
+registers' means at the slices' are not met. Budget version 2, derived from
+run 20's flat timing, carries this offset (Crawfish-WGR Partition
+Constraint Set, section 6.11).
+
 8.3 Clock-domain crossings
 --------------------------
 

@@ -52,7 +52,7 @@ The table below gives the state of each part of the hand-off.
 | Clock tree, routing, repair on the routed database, GDS, hand-off views | Every level; the partitions with no router violation (run 18); the top with no router violation and its clock trunk connected (run 20; run 19's repair route had left the trunk's centre net open); the repair stage (`flow/eco.tcl`) in the flow since run 15, with late port registers and delay-cell edges on the top since run 19, the clock nets with a non-default rule held out of its route and a third round since run 20; views (LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS) and the stand-alone SDC by `make handoff-LEVEL` |
 | Full `signoff run`, func and shift | Crossbar PASS (runs 15, 17 and 18; run 15 recorded) and slice PASS (run 18; its figures within 2% of run 15's recorded ones, not recorded again), both from `make signoff` on a fresh clone of f07df16; top FAIL (run 20, figures not recorded): levels (no partition run of its own on the GDS it read) and hold -2.8 ps at FF at one endpoint (pending); every other check passed, routing, lvs, parasitics and drc among them ([runs/20](runs/20_top_trunk_held.rst), [runs/18](runs/18_capture_enable_run.rst)) |
 | Flat timing (`make flat-timing`) | Run on the sign-off netlists and SPEF of run 18's partitions and run 20's top, four slice placements, func and shift, SS and FF: FAIL on hold only, -2.8 ps at FF at the top's own endpoint; setup +3.8 ps at SS; every slice port meets version 1 in every placement (engine ports +26.5 ps setup, +9.2 ps hold at worst) ([doc/budget_slack.rst](doc/budget_slack.rst), [runs/20](runs/20_top_trunk_held.rst)) |
-| Budget version 2 | Derivation scripted (`make budgets-v2`) and the constraints ready for it; a candidate derived once from run 20's flat timing, not adopted, since re-closing every level against it is a clean `make signoff` that was not run (`signoff/pending`, [runs/20](runs/20_top_trunk_held.rst)) |
+| Budget version 2 | Derived once from run 20's flat timing (`make budgets-v2`, both input tables in `runs/`) and in use since commit 77d71e5 ([doc/constraint_set.rst](doc/constraint_set.rst), section 6.11); every sign-off and flat-timing figure in this README was made against version 1, and no level has yet been closed against version 2 (`signoff/pending`) |
 | CI (`.ci/run`) | 19 of 19 steps pass on a fresh clone of commit a973555 with an empty HOME and a bare PATH (the distribution's Python, pytest from its package), about 38 min beside run 20's repair route (at low priority); later commits change the repair stage, records and documents |
 
 ## Targets and results
