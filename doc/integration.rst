@@ -225,10 +225,41 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with
 (section 3). The derivation of each value is given in Crawfish-WGR Partition
 Constraint Set, section 4.
 
-Version 2 has not been derived. It is to be derived once from flat timing
-with extracted parasitics across both levels, and both partitions closed
-again against it. Until then every view and every hand-off SDC carries
-version 1.
+Version 2 (``constraints/budgets_v2.tcl``) was derived once from run 20's
+flat timing and is the version that ``constraints/budgets.tcl`` selects
+since commit 77d71e5. The top's budgets are the same in both versions. The
+partition values that change are listed below (max and min, ps); the
+derivation and the reason for each change are in Crawfish-WGR Partition
+Constraint Set, section 6.11.
+
+==========  ===========================================================  ==============  ==============
+Level       Ports                                                        Input           Output
+==========  ===========================================================  ==============  ==============
+Slice       ``eng_in_*``, ``eng_out_ready``                              491 / -21
+Slice       ``eng_out_*``, ``eng_in_ready``                                              477 / 0
+Slice       ``cfg_req_*`` but ``cfg_req_valid``, ``cfg_threshold``,      523 / -1
+            ``cfg_enable``, ``prs_*``, ``rst_n``, ``slice_id``,
+            ``scan_en``, ``scan_mode``, ``scan_in`` in ``func``
+Slice       ``cfg_req_valid``                                            322 / 0
+Slice       ``scan_in`` and ``scan_out`` in ``shift``                    725 / 0         686 / 0
+Slice       ``cfg_rsp_*``, ``cfg_clear_done``, ``cfg_idle``,                             562 / -77
+            ``prs_occupancy``, ``scan_out`` in ``func``
+Crossbar    ``p*_in_*`` and ``p*_out_credit``, but ``p4_in_valid``       339 / 0
+            (``p4_in_peer`` 339 / -23)
+Crossbar    ``p4_in_valid``                                              32 / -23
+Crossbar    ``p*_out_*`` of ports 0 to 3, ``p*_in_credit``,                              394 / -39
+            ``p4_out_peer`` (``p0`` to ``p3_out_peer`` 394 / -60)
+Crossbar    ``p4_out_flit``, ``p4_out_valid``                                            264 / -60
+Crossbar    ``p4_link_up``, ``p4_credit_init``, ``rst_n``, ``scan_en``,  276 / 0         307 / 0
+            ``scan_mode``, ``scan_in`` in ``func``; ``idle``
+            (``scan_out`` in ``func`` 307 / -18)
+Crossbar    ``scan_in`` and ``scan_out`` in ``shift``                    533 / 0         383 / -18
+==========  ===========================================================  ==============  ==============
+
+The slice's ``xb_*`` ports keep 613 ps and 0 in both versions. A negative
+min delay asks the partition to hold its data that long before (inputs) or
+after (outputs) the reference edge. The hand-off views and SDCs of runs 18
+to 20 carry version 1; no level has yet been closed against version 2.
 
 
 6 D2D PHY
