@@ -60,6 +60,39 @@ proc net_terminals {net} {
   return [lsort $terminals]
 }
 
+# Nets of a timing path after its startpoint, each with the cells on it
+# and their masters, to tell whether a repair changed the path
+proc path_nets {path} {
+  set nets [dict create]
+  foreach point [lrange [get_property $path points] 1 end] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      dict set nets [$net getName] [net_cells $net]
+    }
+  }
+  return $nets
+}
+
+proc net_cells {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    lappend cells [[$iterm getInst] getName]/[[$iterm getMTerm] getName]/[[[$iterm getInst] getMaster] getName]
+  }
+  return [lsort $cells]
+}
+
+# Whether every net of a path_nets record is still as recorded
+proc path_unchanged {block nets} {
+  dict for {name cells} $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [net_cells $net] ne $cells} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Master name without its threshold voltage
 proc footprint {inst} {
   regsub {_75t_(R|L|SL)$} [[$inst getMaster] getName] {} name
@@ -246,6 +279,13 @@ if {$step eq "repair"} {
   # --------------------------------------------------------------------------
   # Hold at every corner, setup held
   # --------------------------------------------------------------------------
+  # The hold misses ahead of the hold repair, on the routed wires with the
+  # clock changes above, each with the nets of its path
+  set routed_misses [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    dict set routed_misses [get_property $path endpoint] [path_nets $path]
+  }
+
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 
   # repair_timing can leave a few endpoints that it gives up on (RSZ-0064).
@@ -258,6 +298,24 @@ if {$step eq "repair"} {
   foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
     lappend hold_endpoints [get_property $path endpoint]
   }
+  # A miss whose path the repair left unchanged, every net with the same
+  # cells and masters, keeps that slack on the routed wires, whatever the
+  # estimate now reads, and joins them. The repair times a net whose
+  # parasitics it has dropped on its placement estimate, which need not be
+  # the routed wire's: in run 20 the scan hop u_d2d_adapter.rx_stage_flit[50]
+  # QN to rx_pin_flit[91] SI read +11.4 ps at FF after each round's repair,
+  # its 79 um QN net loading the flop with 15.3 fF against 9.6 fF before,
+  # and -2.8 ps on the routed wires after all three rounds, though no cell
+  # of its path had changed.
+  set unchanged_misses 0
+  dict for {endpoint nets} $routed_misses {
+    if {$endpoint ni $hold_endpoints && [path_unchanged $block $nets]} {
+      lappend hold_endpoints $endpoint
+      puts "eco: hold miss on a path that the repair left unchanged: [get_full_name $endpoint]"
+      incr unchanged_misses
+    }
+  }
+  puts "eco: [dict size $routed_misses] hold misses ahead of the hold repair, $unchanged_misses of them on paths that it left unchanged"
   set hold_index 0
   foreach endpoint $hold_endpoints {
     if {[get_property $endpoint slack_max] > $::env(ECO_SETUP_MARGIN) + 30} {
