@@ -35,9 +35,10 @@ def signoff_open_or_partial(code, text):
 # ----------------------------------------------------------------------------
 # Lanes run side by side and the steps of one lane in order. A step that
 # needs steps of other lanes waits for them, and fails unrun if one failed.
-# The slice placement is the longest chain, so the other lanes are few
-# enough to leave it a core, and the checks on the placed slice run side by
-# side. The flow steps need the unpacked libraries, because make would
+# The slice placement is the longest chain (2,172 s of about 38 min with
+# four threads, CI of a973555, global placement 1,176 s of it), so it takes
+# eight threads, the other lanes are few enough to leave it cores, and the
+# checks on the placed slice run side by side. The flow steps need the unpacked libraries, because make would
 # otherwise unpack them for each level at once.
 PLACED = ["place_wgr_slice"]
 
@@ -45,7 +46,7 @@ LANES = [
     # name, command, verdict, needs
     [
         ("libraries", "make build/flow/lib/unpacked.stamp", exit_zero, []),
-        ("place_wgr_slice", "make place-wgr_slice THREADS=4", exit_zero, ["libraries"]),
+        ("place_wgr_slice", "make place-wgr_slice THREADS=8", exit_zero, ["libraries"]),
     ],
     [("floorplan_wgr_slice", "make check-floorplan-wgr_slice", exit_zero, PLACED)],
     [("scan_shift_wgr_slice", "make scan-shift-wgr_slice", exit_zero, PLACED)],
