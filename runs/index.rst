@@ -35,6 +35,9 @@ Run     Level                          Stage       WNS       TNS      Hold   Ove
 18      ``wgr_slice``                  sign-off    3.8       0.0      4.7    0         0      36,938 cells, 5,967 um2
 19      ``wgr_top``                    sign-off    35.8      0.0      -4.4   0         2      13,431 cells, 2,376 um2
 20      ``wgr_top``                    sign-off    47.7      0.0      -2.8   0         0      14,122 cells, 2,426 um2
+21      ``wgr_top``, trial of round 3  slack only  48.0      0.0      2.8    -         -      run 20's database, section 3
+21      ``wgr_slice``, version 2       GR          9.4       0.0      3.9    0         -      -
+21      ``wgr_xbar``, version 2        GR          16.9      0.0      6.7    0         -      -
 ======  =============================  ==========  ========  =======  =====  ========  =====  =========================
 
 Records:
@@ -59,3 +62,4 @@ Records:
 - `18 make signoff with the capture register on enable flops, partial <18_capture_enable_run.rst>`_
 - `19 The top on run 18's partitions, with late port repair <19_top_on_run18.rst>`_
 - `20 The top with the clock nets held through the repair route <20_top_trunk_held.rst>`_
+- `21 make signoff from a fresh clone, against budget version 2 <21_clean_budget_v2.rst>`_

@@ -1,0 +1,120 @@
+=====================================================================
+Run 21: make signoff from a fresh clone, against budget version 2
+=====================================================================
+
+1 Run
+=====
+
+Budget version 2 was derived once from run 20's flat timing and taken into
+use by commit 77d71e5 (Crawfish-WGR Partition Constraint Set, section
+6.11). Every level's constraints change with it, so every level is closed
+again. Run 21 is ``make signoff`` on a fresh clone of 77d71e5 with an empty
+build folder, started at 15:10 UTC on 2026-12-23 on the same machine as
+runs 18 to 20 (15 cores at 2.0 GHz, 47 GiB), with the default
+``SIGNOFF_JOBS = 3`` and ``THREADS = 4`` (routes at the thread counts of
+``flow/backend.mk``).
+
+At 16:20, while both partitions were in their first detailed route and no
+level had reached its repair stage, the clone was moved to commit 9848ed7.
+Among the flow's inputs only ``flow/eco.tcl`` changed between the two
+commits (section 3), and no stage had read it yet; the other changes were
+documents and records.
+
+A session lasts eight hours, and the run needs about ten on this machine
+(runs 18 and 20: about 4.7 h for the slice to its views, 4 h for the top
+after both partitions' views, 2.5 h for the top's sign-off). Its state when
+this record was written is given in section 4; the stages that ended stay
+in the clone's build folder, and a later ``make signoff`` in the same clone
+goes on from them.
+
+2 Budget version 2
+==================
+
+``make budgets-v2 FLAT=runs/flat_timing_run20.csv
+PORTS=runs/partition_ports_run20.csv.gz RUN=20`` wrote
+``constraints/budgets_v2.tcl``. Both input tables are committed: the flat
+table as run 20 wrote it, the partition port table compressed (the
+derivation now reads ``.gz`` files). The candidate that the same command
+wrote from run 20's build folder in the session before differed only in the
+two header lines that name the inputs. ``scripts/derive_budgets.py
+--port-limits`` then wrote the partitions' sign-off port limits
+(``signoff/wgr_slice_ports.toml``, ``signoff/wgr_xbar_ports.toml``). The
+values and the reason for each change are in the constraint set document,
+section 6.11.
+
+3 Repair stage: hold misses on unchanged paths
+==============================================
+
+Run 20's top ended with hold -2.8 ps at FF at
+``u_d2d_adapter.rx_pin_flit[91]$_DFF_P_/SI``, a scan hop from
+``rx_stage_flit[50]`` QN with no cell between. The flow's reports show the
+same path at -2.8 ps after each of the three repair rounds' routes, with the
+same cells and the same clock arrivals (277.3 ps launch, 337.0 ps capture at
+FF), while each round's repair summary estimated every hold endpoint at
++5.0 ps or better. Round 3's repair was run again on run 20's second-round
+database in a scratch folder, with the path reported at each step:
+
+==============================  ===========  =========  ===========  ===========
+State (FF)                      QN load      QN slew    QN delay     Hold slack
+==============================  ===========  =========  ===========  ===========
+Before the repair (extracted)   9.6 fF       64.5 ps    55.7 ps      -2.8 ps
+After the gate and port steps   9.6 fF       64.5 ps    55.7 ps      -2.8 ps
+After the hold repair           15.3 fF      92.6 ps    67.3 ps      +11.4 ps
+==============================  ===========  =========  ===========  ===========
+
+No cell of the path changed: the QN net keeps its two loads, the SI pin and
+an inverter 79 um away. After the hold repair the net was timed on its
+placement estimate (15.3 fF against the 9.6 fF extracted), which slowed the
+launch flop's output and its slew and made the endpoint look mended. After
+the route the net came out as before, and so did the slack. Why the repair
+dropped this net's extracted parasitics was not traced.
+
+Commit 9848ed7 lists the hold misses ahead of the hold repair, each with the
+nets of its path and the cells and masters on them. After the repair, a miss
+whose path is unchanged keeps its routed slack, whatever the estimate reads,
+and joins the endpoints that get a BUFx2 of their own at the pin where setup
+has room. The repair log prints each such endpoint.
+
+The trial: round 3 with this step on run 20's second-round database
+(``5_4_eco.odb`` and its SPEF), its route at eight threads, finish and GDS,
+all in a scratch folder beside run 20's clone, and then ``signoff run
+--only parasitics,slack`` on that top with run 20's partitions (budget
+version 1). The repair log read:
+
+.. code-block:: text
+
+   eco: hold miss on a path that the repair left unchanged: u_d2d_adapter.rx_pin_flit[91]$_DFF_P_/SI
+   eco: 131 hold misses ahead of the hold repair, 1 of them on paths that it left unchanged
+
+With the new buffer the endpoint was estimated at +28.2 ps at FF. The route
+ended with no violation. The round's figures on the flow's extraction and
+the sign-off figures were:
+
+======================  ==========  ============  =============================
+Figure                  Run 20      Trial         Worst endpoint of the trial
+======================  ==========  ============  =============================
+Flow setup, SS          +50.2 ps    +50.2 ps
+Flow hold, SS           +13.2 ps    +13.2 ps
+Flow hold, FF           -2.8 ps     -1.4 ps       ``rx_pin_flit[100]`` D, from
+                                                  the port ``d2d_rx_flit[100]``
+Sign-off setup          +47.7 ps    +48.0 ps
+Sign-off hold           -2.8 ps     +2.8 ps       ``rx_pin_flit[100]``, FF
+======================  ==========  ============  =============================
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 266 s
+   figures: period_ns=0.943 setup_slack_ns=0.047996 hold_slack_ns=0.002773
+   SIGNOFF PARTIAL wgr_top_probe (not signed off): 2 passed; not run: ...
+
+The flow's three FF misses at the receive pin flops (-1.4, -1.0 and
+-0.7 ps) were in run 20's round 3 reports as well, and the sign-off of
+both runs met them; why the flow and sign-off differ at those ports was
+not traced. The trial is no sign-off of the
+top: only two checks ran, on a copy of the configuration that points at the
+scratch files, and with the partitions of budget version 1.
+
+4 State at the end of the session
+=================================
+
+To be completed with the stage each level reached.
