@@ -114,7 +114,45 @@ not traced. The trial is no sign-off of the
 top: only two checks ran, on a copy of the configuration that points at the
 scratch files, and with the partitions of budget version 1.
 
-4 State at the end of the session
+4 Partitions
+============
+
+Both partitions ran every stage from synthesis to their views without a
+stage failing, and with no router violation after any route. The figures
+are the flow's, on its own extraction, setup at SS and hold at the worse of
+SS and FF (ps):
+
+==================  ==============  ==============  =======================
+Stage               Slice           Crossbar        Run 18 slice, crossbar
+==================  ==============  ==============  =======================
+Tree stage          0.0 / 0.5       23.1 / 2.5
+Global route        9.4 / 3.9       16.9 / 6.7      6.6 / 3.7 (slice)
+Detailed route      -28.7 / -1.3    29.4 / 4.1
+Repair round 1      1.5 / 3.6       29.4 / 5.5
+Repair round 3      8.1 / 4.9       29.4 / 5.5
+==================  ==============  ==============  =======================
+
+Round 1 of the slice mended 12 setup endpoints (-28.7 ps, TNS -149.4 ps), 2
+hold endpoints at FF and 41 slew pins. In no round of either partition did
+the new step of section 3 find a miss on a path that the repair left
+unchanged (14 misses ahead of the slice's first hold repair, none on such a
+path). The slice's repair routes took 1,594, 2,012 and 1,852 s (run 18:
+3,410 and 3,421 s for two rounds), its first detailed route 5,969 s.
+
+The crossbar's sign-off run (``signoff run signoff/wgr_xbar.toml -j 4
+--record``) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS wgr_xbar: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=6.3841 period_ns=0.943 setup_slack_ns=0.029357 hold_slack_ns=0.005476 timed_endpoints=18362 ...
+
+Port skew 40.6 ps at SS (limit 47.15 ps), clock slew 28.4 ps at TT, IR
+drop 0.25% on both rails. Its figures replace run 18's in
+``runs/signoff.csv``; the slice's and the top's rows there are still those
+of their earlier recorded runs.
+
+5 State at the end of the session
 =================================
 
-To be completed with the stage each level reached.
+STATE_PLACEHOLDER
