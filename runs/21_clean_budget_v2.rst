@@ -148,9 +148,20 @@ The crossbar's sign-off run (``signoff run signoff/wgr_xbar.toml -j 4
    figures: ... power_mw=6.3841 period_ns=0.943 setup_slack_ns=0.029357 hold_slack_ns=0.005476 timed_endpoints=18362 ...
 
 Port skew 40.6 ps at SS (limit 47.15 ps), clock slew 28.4 ps at TT, IR
-drop 0.25% on both rails. Its figures replace run 18's in
-``runs/signoff.csv``; the slice's and the top's rows there are still those
-of their earlier recorded runs.
+drop 0.25% on both rails.
+
+The slice's sign-off run followed (``-j 4 --record``, 2,301 s, drc 2,139 s
+of it):
+
+.. code-block:: text
+
+   SIGNOFF PASS wgr_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   figures: ... die_area_um2=20613 ... cell_area_um2=5988.9 wire_length_um=3.8393e+05 power_mw=39.897 period_ns=0.943 setup_slack_ns=0.007239 hold_slack_ns=0.004908 timed_endpoints=30312 ...
+
+Port skew 38.0 ps at SS, clock slew 51.2 ps at TT (limit 60), IR drop
+0.17% on VDD and 0.25% on VSS (limit 0.5%), mutants 29 of 30 and 18 of 20.
+Both partitions' figures replace their earlier rows in ``runs/signoff.csv``
+(runs 15 and 18); the top's rows there are still run 19's.
 
 5 State at the end of the session
 =================================

@@ -38,6 +38,8 @@ Run     Level                          Stage       WNS       TNS      Hold   Ove
 21      ``wgr_top``, trial of round 3  slack only  48.0      0.0      2.8    -         -      run 20's database, section 3
 21      ``wgr_slice``, version 2       GR          9.4       0.0      3.9    0         -      -
 21      ``wgr_xbar``, version 2        GR          16.9      0.0      6.7    0         -      -
+21      ``wgr_xbar``, version 2        sign-off    29.4      0.0      5.5    0         0      2,957 um2
+21      ``wgr_slice``, version 2       sign-off    7.2       0.0      4.9    0         0      5,989 um2
 ======  =============================  ==========  ========  =======  =====  ========  =====  =========================
 
 Records:

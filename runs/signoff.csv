@@ -1,18 +1,18 @@
 name,figure,value
 wgr_slice,bench_credit_loop_cycles,5
 wgr_slice,bench_port_rate_pct,100
-wgr_slice,cell_area_um2,5928.59
+wgr_slice,cell_area_um2,5988.88
 wgr_slice,core_area_um2,19959.4
 wgr_slice,die_area_um2,20612.6
 wgr_slice,excepted_endpoints,0
 wgr_slice,exceptions,4
-wgr_slice,hold_slack_ns,0.00349
+wgr_slice,hold_slack_ns,0.004908
 wgr_slice,period_ns,0.943
-wgr_slice,power_mw,39.8324
-wgr_slice,setup_slack_ns,-0.00564
-wgr_slice,synth_cells,27476
-wgr_slice,timed_endpoints,30314
-wgr_slice,wire_length_um,379905
+wgr_slice,power_mw,39.8966
+wgr_slice,setup_slack_ns,0.007239
+wgr_slice,synth_cells,27697
+wgr_slice,timed_endpoints,30312
+wgr_slice,wire_length_um,383926
 wgr_top,bench_credit_loop_cycles,5
 wgr_top,bench_port_rate_pct,100
 wgr_top,cell_area_um2,2375.69

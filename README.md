@@ -26,9 +26,9 @@ the whole sign-off command run on it in both modes. Budget version 2 of the
 partition port budgets, derived once from run 20's flat timing, is in use
 since commit 77d71e5, and run 21, a `make signoff` from a fresh clone against
 it, was under way when this README was written
-([runs/21](runs/21_clean_budget_v2.rst)): the crossbar passes every check
-(SIGNOFF PASS, its figures recorded), and the slice and the top had not yet
-finished. Against version 1, both partitions passed every check in run 18,
+([runs/21](runs/21_clean_budget_v2.rst)): both partitions pass every check
+against it (SIGNOFF PASS, their figures recorded), and the top was in its
+first detailed route. Against version 1, both partitions passed every check in run 18,
 and the top of run 20 (on run 18's partitions,
 [runs/20](runs/20_top_trunk_held.rst)) passed every check but two: hold
 missed by 2.8 ps at FF at one endpoint of the D2D adapter, and its levels
@@ -55,7 +55,7 @@ The table below gives the state of each part of the hand-off.
 | Four-state reset check | Passes on the RTL (Icarus); fails on its deliberate fault |
 | Scan shift | Passes through every chain of each placed partition (run 18) and of the assembled top of run 20 (nine chains, 4,597 shift cycles, Icarus, on the netlists); each fails on its deliberate fault |
 | Clock tree, routing, repair on the routed database, GDS, hand-off views | Every level; the partitions with no router violation (runs 18 and 21); the top with no router violation and its clock trunk connected (run 20; run 19's repair route had left the trunk's centre net open); the repair stage (`flow/eco.tcl`) in the flow since run 15, with late port registers and delay-cell edges on the top since run 19, the clock nets with a non-default rule held out of its route and a third round since run 20, and a buffer for each hold miss on a path that its repair left unchanged since run 21; views (LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS) and the stand-alone SDC by `make handoff-LEVEL` |
-| Full `signoff run`, func and shift | Budget version 2: crossbar PASS (run 21, recorded: setup +29.4 ps, hold +5.5 ps); slice and top not yet run at this commit ([runs/21](runs/21_clean_budget_v2.rst)). Version 1: crossbar PASS (runs 15, 17 and 18) and slice PASS (run 18), both from `make signoff` on a fresh clone of f07df16; top FAIL (run 20, figures not recorded): levels (no partition run of its own on the GDS it read) and hold -2.8 ps at FF at one endpoint; every other check passed, routing, lvs, parasitics and drc among them ([runs/20](runs/20_top_trunk_held.rst), [runs/18](runs/18_capture_enable_run.rst)) |
+| Full `signoff run`, func and shift | Budget version 2: crossbar PASS (run 21, recorded: setup +29.4 ps, hold +5.5 ps) and slice PASS (run 21, recorded: setup +7.2 ps, hold +4.9 ps); top not yet run against it ([runs/21](runs/21_clean_budget_v2.rst)). Version 1: crossbar PASS (runs 15, 17 and 18) and slice PASS (run 18), both from `make signoff` on a fresh clone of f07df16; top FAIL (run 20, figures not recorded): levels (no partition run of its own on the GDS it read) and hold -2.8 ps at FF at one endpoint; every other check passed, routing, lvs, parasitics and drc among them ([runs/20](runs/20_top_trunk_held.rst), [runs/18](runs/18_capture_enable_run.rst)) |
 | Flat timing (`make flat-timing`) | Run on the sign-off netlists and SPEF of run 18's partitions and run 20's top, four slice placements, func and shift, SS and FF: FAIL on hold only, -2.8 ps at FF at the top's own endpoint; setup +3.8 ps at SS; every slice port meets version 1 in every placement (engine ports +26.5 ps setup, +9.2 ps hold at worst) ([doc/budget_slack.rst](doc/budget_slack.rst), [runs/20](runs/20_top_trunk_held.rst)) |
 | Budget version 2 | Derived once from run 20's flat timing (`make budgets-v2`, both input tables in `runs/`) and in use since commit 77d71e5 ([doc/constraint_set.rst](doc/constraint_set.rst), section 6.11); every sign-off and flat-timing figure in this README was made against version 1, and no level has yet been closed against version 2 (`signoff/pending`) |
 | CI (`.ci/run`) | 19 of 19 steps pass on a fresh clone of commit 69bc5db with an empty HOME and a bare PATH, in 37 min at low priority beside run 21 (load about 20 on 15 cores); the slice placement now takes eight threads (2,073 s there, against 2,172 s at four threads beside run 20), so the wall time was not cut to the aim of 20 min |
@@ -67,7 +67,7 @@ bench on the RTL of the commit that holds this README.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, sign-off slack (setup at SS, hold at every corner) | >= 0 | budget version 2: crossbar +29.4 / +5.5 ps (run 21); version 1: crossbar +25.5 / +6.4 ps (runs 15, 17, 18), slice +3.8 / +4.7 ps (run 18), top +47.7 ps setup and hold -2.8 ps at FF at one endpoint (run 20), the top +48.0 / +2.8 ps in a slack-only trial of the new repair step on run 20's database | [runs/18](runs/18_capture_enable_run.rst), [runs/20](runs/20_top_trunk_held.rst), [runs/21](runs/21_clean_budget_v2.rst) |
+| Core clock, sign-off slack (setup at SS, hold at every corner) | >= 0 | budget version 2: crossbar +29.4 / +5.5 ps and slice +7.2 / +4.9 ps (run 21); version 1: crossbar +25.5 / +6.4 ps (runs 15, 17, 18), slice +3.8 / +4.7 ps (run 18), top +47.7 ps setup and hold -2.8 ps at FF at one endpoint (run 20), the top +48.0 / +2.8 ps in a slack-only trial of the new repair step on run 20's database | [runs/18](runs/18_capture_enable_run.rst), [runs/20](runs/20_top_trunk_held.rst), [runs/21](runs/21_clean_budget_v2.rst) |
 | Core clock, flat across the hierarchy | >= 0 | setup +3.8 ps at SS; hold +13.2 ps at SS and -2.8 ps at FF (the top's own endpoint); engine ports +26.5 ps setup and +9.2 ps hold at worst | [runs/20](runs/20_top_trunk_held.rst) |
 | Top clock, port to partition pin and spread | 150 ps, 10 ps | 142.4 to 172.9 ps, spread 30.5 ps | [runs/14](runs/14_top_assembly.rst), specification 8.2 |
 | Sustained rate, lowest of ten port rates | 100% | 100% | bench `+test=workload`, `FIGURE port_rate_pct` |
@@ -79,8 +79,8 @@ bench on the RTL of the commit that holds this README.
 | Crossbar utilization, outline | 52%, square | 69.12 x 69.12 um, derived at 52%, 56.3% after placement repair | [runs/04](runs/04_placement.rst) |
 | Top outline, channels | channels <= 12 um | 434.16 x 313.20 um, 12 um channels, 8 um edge strips | [runs/14](runs/14_top_assembly.rst) |
 | SLVT share per level | <= 35% | 0% at every level (RVT and LVT only) | final databases |
-| Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.25% on VDD and 0.25% on VSS (run 21; 0.25% and 0.26% in run 18), slice 0.18% and 0.17% (run 18); top 0.44% on VDD and 0.43% on VSS at the bumps (run 20, without the partitions' power, see its levels check; run 19 gave 0.73% and 0.99%) | drop maps in `doc/images/` (partitions run 18, top run 20) |
-| Sign-off at every level | SIGNOFF PASS | budget version 2: crossbar PASS (run 21), slice and top not yet run; version 1: crossbar PASS (runs 15, 17, 18), slice PASS (run 18), top FAIL (run 20, on run 18's partitions): levels, and hold at FF at one endpoint | runs 18, 20 and 21 |
+| Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.25% on VDD and 0.25% on VSS, slice 0.17% and 0.25% (run 21; run 18: 0.25% and 0.26%, 0.18% and 0.17%); top 0.44% on VDD and 0.43% on VSS at the bumps (run 20, without the partitions' power, see its levels check; run 19 gave 0.73% and 0.99%) | drop maps in `doc/images/` (partitions run 21, top run 20) |
+| Sign-off at every level | SIGNOFF PASS | budget version 2: crossbar PASS and slice PASS (run 21), top not yet run; version 1: crossbar PASS (runs 15, 17, 18), slice PASS (run 18), top FAIL (run 20, on run 18's partitions): levels, and hold at FF at one endpoint | runs 18, 20 and 21 |
 
 Each reset is tested alone by the bench, in mid-traffic and with an access
 in the first cycle after it ends: the core reset `rst_n` in
