@@ -166,4 +166,20 @@ Both partitions' figures replace their earlier rows in ``runs/signoff.csv``
 5 State at the end of the session
 =================================
 
-STATE_PLACEHOLDER
+The top started once both partitions' views were written (19:14) and ran
+from synthesis through global route in about 19 minutes. Its tree stage
+gave partition pins at 137.6 to 155.0 ps, 17.4 ps apart, slices' mean flop
+arrival 524.6 to 527.3 ps, the crossbar's 565.6 ps and the top registers'
+568.2 ps at SS (run 20: 16.1 ps, 530.4 to 532.9, 571.2 and 571.9 ps), so
+the offsets that version 2 carries came out within 6 ps of run 20's. Global
+route left setup -21.0 ps at SS (TNS -111.4 ps) on the APB crossing into
+the register block, against -16.1 ps in run 20, whose detailed route then
+came out at +34.0 ps; hold +5.0 ps, no overflow.
+
+When this record was written (20:25) the top was in its first detailed
+route, and the top's repair rounds, its sign-off, flat timing, the
+assembled scan check and the project's own checks of ``make signoff`` had
+not run. No figure of the top in this record is a sign-off figure. The
+clone and its build folder stay in ``/var/cache``; ``make signoff`` run
+again in that clone goes on from the last stage that ended, and its record
+is to be completed here.
