@@ -58,7 +58,7 @@ The table below gives the state of each part of the hand-off.
 | Full `signoff run`, func and shift | Budget version 2: crossbar PASS (run 21, recorded: setup +29.4 ps, hold +5.5 ps) and slice PASS (run 21, recorded: setup +7.2 ps, hold +4.9 ps); top not yet run against it ([runs/21](runs/21_clean_budget_v2.rst)). Version 1: crossbar PASS (runs 15, 17 and 18) and slice PASS (run 18), both from `make signoff` on a fresh clone of f07df16; top FAIL (run 20, figures not recorded): levels (no partition run of its own on the GDS it read) and hold -2.8 ps at FF at one endpoint; every other check passed, routing, lvs, parasitics and drc among them ([runs/20](runs/20_top_trunk_held.rst), [runs/18](runs/18_capture_enable_run.rst)) |
 | Flat timing (`make flat-timing`) | Run on the sign-off netlists and SPEF of run 18's partitions and run 20's top, four slice placements, func and shift, SS and FF: FAIL on hold only, -2.8 ps at FF at the top's own endpoint; setup +3.8 ps at SS; every slice port meets version 1 in every placement (engine ports +26.5 ps setup, +9.2 ps hold at worst) ([doc/budget_slack.rst](doc/budget_slack.rst), [runs/20](runs/20_top_trunk_held.rst)) |
 | Budget version 2 | Derived once from run 20's flat timing (`make budgets-v2`, both input tables in `runs/`) and in use since commit 77d71e5 ([doc/constraint_set.rst](doc/constraint_set.rst), section 6.11); every sign-off and flat-timing figure in this README was made against version 1, and no level has yet been closed against version 2 (`signoff/pending`) |
-| CI (`.ci/run`) | 19 of 19 steps pass on a fresh clone of commit 69bc5db with an empty HOME and a bare PATH, in 37 min at low priority beside run 21 (load about 20 on 15 cores); the slice placement now takes eight threads (2,073 s there, against 2,172 s at four threads beside run 20), so the wall time was not cut to the aim of 20 min |
+| CI (`.ci/run`) | 19 of 19 steps pass on a fresh clone of commit 69bc5db with an empty HOME and a bare PATH, in 37 min at low priority beside run 21 (load about 20 on 15 cores); the slice placement now takes eight threads (2,073 s there, against 2,172 s at four threads beside run 20), so the wall time was not cut to the aim of 20 min; later commits change documents, records, `runs/signoff.csv`, `signoff/pending` and drop maps, on which `signoff run --only lock,design` passed at every level |
 
 ## Targets and results
 
