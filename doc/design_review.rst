@@ -296,7 +296,14 @@ listed below with the test that now catches each of them, or the reason why
 no port of the router can show it.  Mutant numbers are those of the
 command's ``mutants.csv``.  With the two new checks the slice draw catches
 29 of 30 and 18 of 20 (``signoff run signoff/wgr_slice.toml --only
-mutants``), and the crossbar draw stays at 26 of 30 and 17 of 20.
+mutants``).  The crossbar draw caught 26 of 30 and 17 of 20 with the
+top-level testbench alone.  The crossbar's own testbench
+(``tb/wgr_xbar_tb.sv``, an ``[[extra_bench]]`` of ``signoff/wgr_xbar.toml``)
+drives every input toward every output, its own index included, and with
+it the draw catches 30 of 30 and 20 of 20 (``signoff run
+signoff/wgr_xbar.toml --only design,bench,coverage,mutants``).  At a
+release the command counts the design's own testbench only, so the
+crossbar's figures there stay at 26 of 30 and 17 of 20.
 
 .. list-table::
    :header-rows: 1
@@ -344,19 +351,49 @@ mutants``), and the crossbar draw stays at 26 of 30 and 17 of 20.
        ``cfg_rsp_rdata`` undefined in the answer to a write (Interface,
        section 2.4).  The APB front end drives ``apb_prdata`` to 0 for every
        write, and a read answer loads its own data into ``cfg_rsp_rdata`` in
-       its answer cycle, so the held value never reaches ``apb_prdata``.  A
-       testbench of the slice alone would be needed to catch it.
+       its answer cycle, so the held value never reaches ``apb_prdata``.
+       Because the value is undefined at the slice's own port as well, no
+       testbench may check it, and the mutant stays a survivor.
    * - Crossbar 2, 23, 26, 27, 93, 96, 97
      - Age order and request terms of input 0 toward output 0 (93, 96),
        input 1 toward output 1 (23), input 2 toward output 2 (26) and input
-       3 toward output 3 (2), the switch term of input 1 in output 1 (27),
-       and the request clear of input 4 toward output 4 (97).
-     - Not reachable from the router's ports.  Slice ``s`` sends dest
-       ``(s + b) mod 4`` from bank ``b`` of 1 to 3 and dest 4 from bank 0,
-       and keeps records homed on engine ``s`` in its local FIFO
-       (Specification, section 2.3).  Port 4 takes its dest from the 2-bit
-       ``d2d_rx_dest``.  Input ``s`` therefore never holds a flit for output
-       ``s``, nor input 4 one for output 4, so those request bits stay 0
-       from reset, the allocator never grants the pair, and every mutated
-       term is either 0 already or used only under that grant.  A testbench
-       of the crossbar alone would be needed to catch them.
+       3 toward output 3 (2), bit 19 of input 1's flit as selected at
+       output 1 (27), and the request clear of input 4 toward output 4 (97).
+     - Not reachable from the router's ports, since slice ``s`` never sends
+       to dest ``s`` and port 4 never to dest 4 (Specification, section
+       2.3).  The crossbar's own testbench catches all seven: ``+test=pairs``
+       sends every input to every output with random payloads, and a
+       reference model predicts each output's flit and each credit in every
+       cycle (mutant 27 fails there with ``p1_out_flit differs from flit 17
+       from input 1 to output 1``).
+
+
+5. Crossbar testbench limits
+----------------------------
+
+The crossbar's own testbench has nine runs (``+test=pairs``, ``rate``,
+``hotspot``, ``stall``, ``link``, ``reset`` and ``random`` with seeds 1 to
+3).  Where the documents leave a behaviour open, it accepts each reading, and
+the points below are not tested.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Point
+     - What the testbench does
+   * - The edge at which output 4 acts on a change of ``p4_link_up``
+     - Runs one reference model for each reading (the sampling edge, or one
+       edge later) and fails only when neither matches.  The design acts one
+       edge later.
+   * - A credit on ``p4_out_credit`` in the cycle after the link rises
+     - Not tested; credits and ``p4_credit_init`` changes stay at least 3
+       cycles from a link change, apart from stray pulses in the exact rise
+       and fall cycles, which must be dropped.
+   * - ``idle`` in the cycle of a flit discarded at output 4
+     - Either value is accepted.  ``idle`` is otherwise checked one cycle
+       after the state it reports (Specification, section 5.2).
+   * - Outputs in the first two cycles of a reset
+     - Not checked, since the interface does not define them.
+   * - A flit sent during reset, or toward a dest above 4
+     - Not sent; both are protocol errors.

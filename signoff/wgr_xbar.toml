@@ -18,6 +18,13 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_256x32"
 
+# The crossbar alone, which reaches every input and output pair
+[[extra_bench]]
+top      = "wgr_xbar_tb"
+files    = ["tb/wgr_xbar_tb.sv"]
+plusargs = ["+test=pairs", "+test=rate", "+test=hotspot", "+test=stall", "+test=link", "+test=reset",
+            "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+
 [files]
 synth = "build/flow/wgr_xbar/1_synth.v"
 odb = "build/flow/wgr_xbar/6_final.odb"
