@@ -113,6 +113,33 @@ proc footprint {inst} {
 # a swap of cell here, with nets estimated, stops the next repair command
 # (EST-0104), and the next round sizes it on extracted wires
 # (slow_delay_cells_upsized).
+# A delay cell's loads moved to its input net, and the cell and its output
+# net deleted. remove_buffers is not used here: inside the incremental global
+# route it merges the two nets' routes, and on run 22's top it stopped with
+# GRT-0703 at a leaf net whose route had no segment at the cell's pin.
+# Both nets' wires go with the changed nets below, since the input net's
+# terminals change.
+proc delay_cell_bypassed {name} {
+  set block [ord::get_db_block]
+  set inst  [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: delay cell $name not found"
+  }
+  set in_net  [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]] > 0} {
+    error "eco: delay cell $name is not between two internal nets"
+  }
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
 proc late_port_registers_advanced {port_pins window rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
     set arrivals [port_arrivals $port_pins]
@@ -129,14 +156,8 @@ proc late_port_registers_advanced {port_pins window rounds} {
     if {[dict size $late] == 0} {
       break
     }
-    # remove_buffers takes every buffer of the block when its list comes out
-    # empty (6,906 on a trial of this step), so each cell is named alone.
     foreach name [dict keys $late] {
-      set cell [get_cells $name]
-      if {[llength $cell] != 1} {
-        error "eco: delay cell $name not found"
-      }
-      remove_buffers $cell
+      delay_cell_bypassed $name
     }
     puts [format "port registers: late round %d, mean %.1f ps, %d delay cells taken out" \
             $round $port_mean [dict size $late]]
