@@ -259,7 +259,9 @@ Crossbar    ``scan_in`` and ``scan_out`` in ``shift``                    533 / 0
 The slice's ``xb_*`` ports keep 613 ps and 0 in both versions. A negative
 min delay asks the partition to hold its data that long before (inputs) or
 after (outputs) the reference edge. The hand-off views and SDCs of runs 18
-to 20 carry version 1; no level has yet been closed against version 2.
+to 20 carry version 1. Run 22 closed every level against version 2 (SIGNOFF
+PASS at the crossbar, the slice and the top), and its flat timing met every
+slice port in all four placements (doc/budget_slack.rst).
 
 
 6 D2D PHY

@@ -40,6 +40,11 @@ Run     Level                          Stage       WNS       TNS      Hold   Ove
 21      ``wgr_xbar``, version 2        GR          16.9      0.0      6.7    0         -      -
 21      ``wgr_xbar``, version 2        sign-off    29.4      0.0      5.5    0         0      2,957 um2
 21      ``wgr_slice``, version 2       sign-off    7.2       0.0      4.9    0         0      5,989 um2
+22      ``wgr_xbar``, version 2        sign-off    29.4      0.0      5.5    0         0      2,957 um2
+22      ``wgr_slice``, version 2       sign-off    7.2       0.0      4.9    0         0      5,989 um2
+22      ``wgr_top``, version 2         GR          -21.0     -111.4   5.0    0         -      -
+22      ``wgr_top``, version 2         sign-off    53.6      0.0      0.1    0         0      14,068 cells, 2,421 um2
+22      all, flat, version 2           flat        8.1       -        0.1    -         -      -
 ======  =============================  ==========  ========  =======  =====  ========  =====  =========================
 
 Records:
@@ -65,3 +70,4 @@ Records:
 - `19 The top on run 18's partitions, with late port repair <19_top_on_run18.rst>`_
 - `20 The top with the clock nets held through the repair route <20_top_trunk_held.rst>`_
 - `21 make signoff from a fresh clone, against budget version 2 <21_clean_budget_v2.rst>`_
+- `22 make signoff from a fresh clone, the release run <22_release_run.rst>`_

@@ -130,9 +130,14 @@ def read_csv(path, shown, problems):
             problems.append(f"{where}: cannot read '{line}' ({error})")
             continue
 
-        known = ports.setdefault(port, {"entry": entry, "slack": {}})
-        if known["entry"] != entry:
-            problems.append(f"{where}: {port} differs from its first row in direction, width or budget")
+        # Version 2 gives some ports a budget of their own in shift mode, so
+        # only direction and width must agree between rows.
+        shape = {"direction": entry["direction"], "width": entry["width"]}
+        known = ports.setdefault(port, {"entry": shape, "budgets": set(), "slack": {}})
+        if known["entry"] != shape:
+            problems.append(f"{where}: {port} differs from its first row in direction or width")
+        if entry["budget_ps"] is not None:
+            known["budgets"].add(entry["budget_ps"])
         if (instance, session) in known["slack"]:
             problems.append(f"{where}: {instance} {port} {' '.join(session)} is repeated")
         known["slack"][(instance, session)] = sides
@@ -200,7 +205,7 @@ def summarize(ports, names):
                 holds.append((hold, orientation))
             failed |= any(value is not None and value < 0 for value in (setup, hold))
         missed += failed
-    budgets = sorted({ports[name]["entry"]["budget_ps"] for name in names} - {None})
+    budgets = sorted(set().union(*(ports[name]["budgets"] for name in names)))
     setup = min(setups, key=lambda item: item[0], default=None)
     hold = min(holds, key=lambda item: item[0], default=None)
     return {"budget": ", ".join(f"{value:g}" for value in budgets) or "-",
