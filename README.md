@@ -21,7 +21,7 @@ cells are coloured by module, and the red line is the clock trunk from the
 `clk` port to the five partition clock pins. Routed pictures of each level
 and drop maps of the grid are in `doc/images/`.
 
-Release 1.0 is the commit tagged `v1.0`, which holds run 22's records
+Release 1.0 is commit 7739929, tagged `v1.0`, which holds run 22's records
 ([runs/22](runs/22_release_run.rst)). Every level passes the sign-off
 command against budget version 2, from one build folder of a fresh clone:
 `SIGNOFF PASS` for the crossbar (setup +29.4 ps, hold +5.5 ps), the slice
