@@ -58,7 +58,7 @@ The table below gives the state of each part of the hand-off.
 | Full `signoff run`, func and shift | Budget version 2, run 22, figures recorded: crossbar PASS (setup +29.4 ps, hold +5.5 ps), slice PASS (+7.2 ps, +4.9 ps), top PASS (+53.6 ps, +0.05 ps at FF, IR 0.99%, levels passed on the partitions' own runs); `--release` PASS at every level ([runs/22](runs/22_release_run.rst)). Run 21 gave the same partition figures. Version 1: crossbar and slice PASS (run 18), top FAIL (run 20) |
 | Flat timing (`make flat-timing`) | Run 22, four slice placements, func and shift, SS and FF: PASS, setup +8.1 ps, hold +0.1 ps; every slice port meets version 2 in every placement (engine ports +42.9 ps setup, +24.6 ps hold at worst). Run 20 against version 1 failed on hold only (-2.8 ps) ([doc/budget_slack.rst](doc/budget_slack.rst)) |
 | Budget version 2 | Derived once from run 20's flat timing (`make budgets-v2`, both input tables in `runs/`), in use since commit 77d71e5 ([doc/constraint_set.rst](doc/constraint_set.rst), section 6.11), and closed at every level and flat in run 22; both versions' slack at every slice port by placement in [doc/budget_slack.rst](doc/budget_slack.rst) (`make budget-table`, runs 20 and 22) |
-| CI (`.ci/run`) | 19 of 19 steps passed on the landing of commit 8ae58b6 in 1,521 s (25 min), against the aim of 20 min, which is not met; locally, 37 min on a fresh clone of 69bc5db at low priority beside run 21. The commits since change the repair stage, the crossbar's testbench and its sign-off configuration, the budget table's generator, documents and records; CI was not run on them before this README was written |
+| CI (`.ci/run`) | 19 of 19 steps pass on a fresh clone of commit eadc30b with an empty HOME and a bare PATH, in 16 min 16 s on an otherwise idle machine of 15 cores (the slice placement chain is the longest); the landing of 8ae58b6 took 1,521 s in CI. The one later commit changes `signoff/pending`, on which `signoff run --only lock,design` passed at every level |
 
 ## Targets and results
 
