@@ -156,7 +156,7 @@ flat-timing-bad:
 # Each version is VERSION RUN FILE. Version 1 is run 20's flat timing, kept
 # in runs/ as written by scripts/flat_timing.py.
 BUDGET_V1 ?= 1 20 runs/flat_timing_run20.csv
-BUDGET_V2 ?= 2 22 runs/flat_timing_run22.csv
+BUDGET_V2 ?= 2 23 runs/flat_timing_run23.csv
 
 .PHONY: budget-table budget-table-bad
 

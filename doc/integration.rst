@@ -261,7 +261,9 @@ min delay asks the partition to hold its data that long before (inputs) or
 after (outputs) the reference edge. The hand-off views and SDCs of runs 18
 to 20 carry version 1. Run 22 closed every level against version 2 (SIGNOFF
 PASS at the crossbar, the slice and the top), and its flat timing met every
-slice port in all four placements (doc/budget_slack.rst).
+slice port in all four placements. Run 23, the release run (one
+uninterrupted ``make signoff`` from a fresh clone), did the same; its table
+and run 20's are in doc/budget_slack.rst.
 
 
 6 D2D PHY

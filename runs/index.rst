@@ -45,6 +45,11 @@ Run     Level                          Stage       WNS       TNS      Hold   Ove
 22      ``wgr_top``, version 2         GR          -21.0     -111.4   5.0    0         -      -
 22      ``wgr_top``, version 2         sign-off    53.6      0.0      0.1    0         0      14,068 cells, 2,421 um2
 22      all, flat, version 2           flat        8.1       -        0.1    -         -      -
+23      ``wgr_xbar``, version 2        sign-off    14.4      0.0      5.1    0         0      18,074 cells, 2,954 um2
+23      ``wgr_slice``, version 2       sign-off    7.2       0.0      4.9    0         0      37,134 cells, 5,989 um2
+23      ``wgr_top``, version 2         GR          -19.5     -117.1   5.0    0         -      -
+23      ``wgr_top``, version 2         sign-off    37.3      0.0      2.2    0         0      13,546 cells, 2,381 um2
+23      all, flat, version 2           flat        8.1       -        2.2    -         -      -
 ======  =============================  ==========  ========  =======  =====  ========  =====  =========================
 
 Records:
@@ -71,3 +76,4 @@ Records:
 - `20 The top with the clock nets held through the repair route <20_top_trunk_held.rst>`_
 - `21 make signoff from a fresh clone, against budget version 2 <21_clean_budget_v2.rst>`_
 - `22 make signoff from a fresh clone, the release run <22_release_run.rst>`_
+- `23 One uninterrupted make signoff from a fresh clone, release 1.0 <23_clean_release_run.rst>`_

@@ -9,9 +9,9 @@ record to its home engine by a 256-entry node map, or keeps it local when the
 home engine's queues are above a programmed threshold, and queues it in one of
 four 256-flit SRAM banks toward the crossbar.
 
-![Floorplan of the routed top of run 22: the slice in four placements around the crossbar, the SRAMs, the top's cells by module and the clock trunk](doc/images/wgr_top_floorplan.png)
+![Floorplan of the routed top of run 23: the slice in four placements around the crossbar, the SRAMs, the top's cells by module and the clock trunk](doc/images/wgr_top_floorplan.png)
 
-The floorplan of the routed top of run 22, drawn by `scripts/layout_picture.py`
+The floorplan of the routed top of run 23, drawn by `scripts/layout_picture.py`
 (`make picture`) from the final databases of the top, the slice and the
 crossbar. One slice database is placed four times (u_slice0 R0, u_slice1 MY,
 u_slice2 MX, u_slice3 R180) around the crossbar, and the black corner mark
@@ -21,23 +21,28 @@ cells are coloured by module, and the red line is the clock trunk from the
 `clk` port to the five partition clock pins. Routed pictures of each level
 and drop maps of the grid are in `doc/images/`.
 
-Release 1.0 is commit 7739929, tagged `v1.0`, which holds run 22's records
-([runs/22](runs/22_release_run.rst)). Every level passes the sign-off
-command against budget version 2, from one build folder of a fresh clone:
-`SIGNOFF PASS` for the crossbar (setup +29.4 ps, hold +5.5 ps), the slice
-(+7.2 ps, +4.9 ps) and the top (+53.6 ps, +0.05 ps), figures recorded, and
-`signoff run --release` gave `SIGNOFF PASS` on each level. Flat timing of
-the whole router, with the slice in its four placements, meets setup and
-hold in `func` and `shift` at SS and FF (setup +8.1 ps, hold +0.1 ps), and
-every slice port meets version 2 in every placement. Two points are open
-and stated plainly. Run 22 is not one uninterrupted `make signoff` of the
-tagged commit: it stopped at the top's third repair round on a flow error,
-and went on from the fix (commit cec5036) with the unaffected stages held
-(runs/22, sections 3 and 8). Two targets are not met and stay in
-`signoff/pending`: the routed cell count (180,715 against about 105,000) and
-the SRAM power that the locked limits count twice. The top's hold margin at
-FF is thin (+0.05 ps, one scan hop of the D2D adapter), and so is its
-clock-pin slew (59.4 ps at TT against 60). The RTL
+Release 1.0 is the commit that holds run 23's records
+([runs/23](runs/23_clean_release_run.rst)), tagged `v1.0`. Run 23 is one
+uninterrupted `make signoff` of commit c616238 from a fresh clone with an
+empty build folder, in 5 h 01 min on 15 cores, with no step stopped,
+repeated or held: `make signoff: every step passed`. Every level passes
+the sign-off command against budget version 2, figures recorded:
+`SIGNOFF PASS` for the crossbar (setup +14.4 ps, hold +5.1 ps), the slice
+(+7.2 ps, +4.9 ps) and the top (+37.3 ps, +2.2 ps), and
+`signoff run --release` then gave `SIGNOFF PASS` on each level, the lock
+and record checks included. Flat timing of the whole router, with the
+slice in its four placements, meets setup and hold in `func` and `shift`
+at SS and FF (setup +8.1 ps, hold +2.2 ps), and every slice port meets
+version 2 in every placement. The tag `v1.0` first marked commit 7739929,
+which holds run 22's records; run 22 passed every level too, but was
+resumed once after a flow fix, so the tag was moved to the record of the
+uninterrupted run. The flow does not repeat exactly: the crossbar of run 23
+differs from run 22's in one cell's flip after the tree stage, and its
+setup margin is +14.4 ps against +29.4 ps there (runs/23, section 2), so
+each figure below names its run. Two targets are not met and stay in
+`signoff/pending`: the routed cell count (180,156 against about 105,000)
+and the SRAM power that the locked limits count twice; the top's clock
+pins spread 17.4 ps against a 10 ps target. The RTL
 was frozen at commit f43741c; two changes since have a sign-off report as
 their reason: the registered in-flight read-back (commit 6740b7d, run 09)
 and the slice's `xb_rx` capture register on enable flops in place of a clock
@@ -50,15 +55,15 @@ The table below gives the state of each part of the hand-off.
 | Part | State |
 |---|---|
 | RTL, all levels at full size | Frozen at f43741c (24 modules); two changes since, each with its reason (6740b7d, f07df16) |
-| Testbench, twelve runs, and the crossbar's own testbench, nine runs | All pass; top-level mutants 29 of 30 (one more proved equivalent) and 20 of 20, slice 29 of 30 and 18 of 20, crossbar 30 of 30 and 20 of 20 with its own testbench (`tb/wgr_xbar_tb.sv`; 26 of 30 and 17 of 20 with the top-level testbench alone, as a release counts them), the survivors argued in section 4 of [doc/design_review.rst](doc/design_review.rst) and what the crossbar testbench leaves open in section 5; 100% of lines and branches, measured in CI |
+| Testbench, twelve runs, and the crossbar's own testbench, nine runs | All pass; top-level mutants 30 of 30 (one more proved equivalent, one set aside by the command's own rule) and 20 of 20 in run 23's sign-off and release runs of the top (29 of 30 in earlier runs), slice 29 of 30 and 18 of 20, crossbar 30 of 30 and 20 of 20 with its own testbench (`tb/wgr_xbar_tb.sv`; 26 of 30 and 17 of 20 with the top-level testbench alone, as a release counts them), the survivors argued in section 4 of [doc/design_review.rst](doc/design_review.rst) and what the crossbar testbench leaves open in section 5; 100% of lines and branches, measured in CI |
 | Murphi models (`make model`) | Both pass at their smallest colliding sizes; the replaced rules fail as expected ([doc/models.rst](doc/models.rst)) |
 | Four-state reset check | Passes on the RTL (Icarus); fails on its deliberate fault |
-| Scan shift | Passes through every chain of each placed partition and of the assembled top (nine chains, 4,597 shift cycles, Icarus, on the netlists; run 22); each fails on its deliberate fault |
-| Clock tree, routing, repair on the routed database, GDS, hand-off views | Every level with no router violation (run 22); the repair stage (`flow/eco.tcl`) with late port registers and delay-cell edges on the top, the clock nets with a non-default rule held out of its route, three rounds, a buffer for each hold miss on a path that its repair left unchanged, and a late port register's delay cell bypassed by odb (commit cec5036, the cause of run 22's stop); views (LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS) and the stand-alone SDC by `make handoff-LEVEL` |
-| Full `signoff run`, func and shift | Budget version 2, run 22, figures recorded: crossbar PASS (setup +29.4 ps, hold +5.5 ps), slice PASS (+7.2 ps, +4.9 ps), top PASS (+53.6 ps, +0.05 ps at FF, IR 0.99%, levels passed on the partitions' own runs); `--release` PASS at every level ([runs/22](runs/22_release_run.rst)). Run 21 gave the same partition figures. Version 1: crossbar and slice PASS (run 18), top FAIL (run 20) |
-| Flat timing (`make flat-timing`) | Run 22, four slice placements, func and shift, SS and FF: PASS, setup +8.1 ps, hold +0.1 ps; every slice port meets version 2 in every placement (engine ports +42.9 ps setup, +24.6 ps hold at worst). Run 20 against version 1 failed on hold only (-2.8 ps) ([doc/budget_slack.rst](doc/budget_slack.rst)) |
-| Budget version 2 | Derived once from run 20's flat timing (`make budgets-v2`, both input tables in `runs/`), in use since commit 77d71e5 ([doc/constraint_set.rst](doc/constraint_set.rst), section 6.11), and closed at every level and flat in run 22; both versions' slack at every slice port by placement in [doc/budget_slack.rst](doc/budget_slack.rst) (`make budget-table`, runs 20 and 22) |
-| CI (`.ci/run`) | 19 of 19 steps pass on a fresh clone of commit eadc30b with an empty HOME and a bare PATH, in 16 min 16 s on an otherwise idle machine of 15 cores (the slice placement chain is the longest); the landing of 8ae58b6 took 1,521 s in CI. The one later commit changes `signoff/pending`, on which `signoff run --only lock,design` passed at every level |
+| Scan shift | Passes through every chain of each placed partition and of the assembled top (nine chains, 4,597 shift cycles, Icarus, on the netlists; run 23); each fails on its deliberate fault |
+| Clock tree, routing, repair on the routed database, GDS, hand-off views | Every level with no router violation (run 23); the repair stage (`flow/eco.tcl`) with late port registers and delay-cell edges on the top, the clock nets with a non-default rule held out of its route, three rounds, a buffer for each hold miss on a path that its repair left unchanged, and a late port register's delay cell bypassed by odb (commit cec5036, the cause of run 22's stop); views (LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS) and the stand-alone SDC by `make handoff-LEVEL` |
+| Full `signoff run`, func and shift | Budget version 2, run 23, figures recorded: crossbar PASS (setup +14.4 ps, hold +5.1 ps), slice PASS (+7.2 ps, +4.9 ps), top PASS (+37.3 ps, +2.2 ps at FF, IR 0.99%, levels passed on the partitions' own runs); `--release` PASS at every level, lock and record checks included ([runs/23](runs/23_clean_release_run.rst)). Run 22 passed every level too (crossbar +29.4 / +5.5 ps, top +53.6 / +0.05 ps). Version 1: crossbar and slice PASS (run 18), top FAIL (run 20) |
+| Flat timing (`make flat-timing`) | Run 23, four slice placements, func and shift, SS and FF: PASS, setup +8.1 ps, hold +2.2 ps; every slice port meets version 2 in every placement (engine ports +41.4 ps setup, +28.0 ps hold at worst). Run 20 against version 1 failed on hold only (-2.8 ps) ([doc/budget_slack.rst](doc/budget_slack.rst)) |
+| Budget version 2 | Derived once from run 20's flat timing (`make budgets-v2`, both input tables in `runs/`), in use since commit 77d71e5 ([doc/constraint_set.rst](doc/constraint_set.rst), section 6.11), and closed at every level and flat in runs 22 and 23; both versions' slack at every slice port by placement in [doc/budget_slack.rst](doc/budget_slack.rst) (`make budget-table`, runs 20 and 23) |
+| CI (`.ci/run`) | 19 of 19 steps pass on a fresh clone of commit c616238 with an empty HOME, in 16 min 35 s on a machine of 15 cores that ran run 23 beside it (the CI run niced; the slice placement chain is the longest); the landing of 8ae58b6 took 1,521 s in CI. `.ci/run` installs pytest for the `python3` that PATH gives (pip, else the distribution's package, else the system Python put first on PATH), since a pyenv Python could not import the distribution's pytest and stopped the last CI run after 2 s |
 
 ## Targets and results
 
@@ -67,20 +72,20 @@ bench on the RTL of the commit that holds this README.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, sign-off slack (setup at SS, hold at every corner) | >= 0 | budget version 2, run 22: crossbar +29.4 / +5.5 ps, slice +7.2 / +4.9 ps, top +53.6 / +0.05 ps (hold at FF on one scan hop of the D2D adapter; +4.9 ps at SS); version 1: crossbar +25.5 / +6.4 ps and slice +3.8 / +4.7 ps (run 18), top hold -2.8 ps at FF (run 20) | [runs/22](runs/22_release_run.rst), [runs/18](runs/18_capture_enable_run.rst), [runs/20](runs/20_top_trunk_held.rst) |
-| Core clock, flat across the hierarchy | >= 0 | run 22: setup +8.1 ps at SS, hold +4.9 ps at SS and +0.1 ps at FF; engine ports +42.9 ps setup and +24.6 ps hold at worst | [runs/22](runs/22_release_run.rst), [doc/budget_slack.rst](doc/budget_slack.rst) |
-| Top clock, port to partition pin and spread | 150 ps, 10 ps | 137.6 to 155.0 ps, spread 17.4 ps (the 10 ps spread not met) | run 22 (`reports/5_1_clock_structure.txt`, as run 21), specification 8.2 |
+| Core clock, sign-off slack (setup at SS, hold at every corner) | >= 0 | budget version 2, run 23: crossbar +14.4 / +5.1 ps, slice +7.2 / +4.9 ps, top +37.3 / +2.2 ps (hold at FF on a scan hop of the pressure block); run 22: crossbar +29.4 / +5.5 ps, top +53.6 / +0.05 ps; version 1: crossbar +25.5 / +6.4 ps and slice +3.8 / +4.7 ps (run 18), top hold -2.8 ps at FF (run 20) | [runs/23](runs/23_clean_release_run.rst), [runs/22](runs/22_release_run.rst), [runs/18](runs/18_capture_enable_run.rst), [runs/20](runs/20_top_trunk_held.rst) |
+| Core clock, flat across the hierarchy | >= 0 | run 23: setup +8.1 ps at SS, hold +2.9 ps at SS and +2.2 ps at FF; engine ports +41.4 ps setup and +28.0 ps hold at worst | [runs/23](runs/23_clean_release_run.rst), [doc/budget_slack.rst](doc/budget_slack.rst) |
+| Top clock, port to partition pin and spread | 150 ps, 10 ps | 137.5 to 154.9 ps, spread 17.4 ps (the 10 ps spread not met) | run 23 (`reports/5_1_clock_structure.txt`; runs 21 and 22 the same to 0.1 ps), specification 8.2 |
 | Sustained rate, lowest of ten port rates | 100% | 100% | bench `+test=workload`, `FIGURE port_rate_pct` |
 | Crossbar credit loop | <= 5 cycles | 5 cycles | bench `+test=workload`, `FIGURE credit_loop_cycles` |
 | Cells, synthesized | 105,000 | 126,950 (4 x 27,476 + 10,823 + 6,223) | synthesis of runs 12 to 14 |
-| Cells, as routed | about 105,000 | 180,715 (4 x 37,134 + 18,111 + 14,068, the sign-off command's placed cells); synthesis and the scan swap gave 127,781 | run 22; breakdown by kind of runs 18 and 20 in specification 14.6 (`make cell-breakdown`) |
+| Cells, as routed | about 105,000 | 180,156 (4 x 37,134 + 18,074 + 13,546, the sign-off command's placed cells); synthesis and the scan swap gave 127,781 | run 23; breakdown by kind of runs 18 and 20 in specification 14.6 (`make cell-breakdown`) |
 | SRAMs | 20 | 20 | netlists |
 | Slice utilization, outline | 54%, 2:1 | 203.04 x 101.52 um (held from run 08), 58.0% after placement | [runs/12](runs/12_slice_fixes.rst) |
 | Crossbar utilization, outline | 52%, square | 69.12 x 69.12 um, derived at 52%, 56.3% after placement repair | [runs/04](runs/04_placement.rst) |
 | Top outline, channels | channels <= 12 um | 434.16 x 313.20 um, 12 um channels, 8 um edge strips | [runs/14](runs/14_top_assembly.rst) |
 | SLVT share per level | <= 35% | 0% at every level (RVT and LVT only) | final databases |
-| Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.25% on VDD and 0.25% on VSS, slice 0.17% and 0.25%, top 0.73% and 0.99% at the bumps with the partitions' power counted (run 22; run 20's top gave 0.44% and 0.43% without it) | drop maps in `doc/images/` (run 22) |
-| Sign-off at every level | SIGNOFF PASS | crossbar, slice and top PASS against budget version 2, figures recorded, and `--release` PASS at each (run 22, resumed once after a flow fix, runs/22 section 8) | [runs/22](runs/22_release_run.rst) |
+| Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.25% on VDD and 0.25% on VSS, slice 0.17% and 0.25%, top 0.73% and 0.99% at the bumps with the partitions' power counted (run 23, as run 22; run 20's top gave 0.44% and 0.43% without it) | drop maps in `doc/images/` (run 23) |
+| Sign-off at every level | SIGNOFF PASS | crossbar, slice and top PASS against budget version 2, figures recorded, and `--release` PASS at each, from one uninterrupted `make signoff` of a fresh clone (run 23) | [runs/23](runs/23_clean_release_run.rst) |
 
 Each reset is tested alone by the bench, in mid-traffic and with an access
 in the first cycle after it ends: the core reset `rst_n` in
