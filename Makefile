@@ -8,7 +8,7 @@ THREADS ?= 4
 
 .PHONY: all ci test model signoff clean xcheck xcheck-bad designs scan-shift-bad scan-shift-top \
         bumps bumps-check bumps-check-bad drop-maps \
-        scan-shift-top-bad picture pictures flat-timing flat-timing-bad
+        scan-shift-top-bad picture pictures flat-timing flat-timing-bad clock-pins clock-pins-bad
 
 all: ci
 
@@ -269,6 +269,21 @@ handoff-sdc-bad:
 
 CELL_BREAKDOWN := $(ODB_PYTHON) scripts/cell_breakdown.py
 
+# The top's trunk and partition clock pins on the routed wires, at SS
+clock-pins: $(FLOW_DIR)/wgr_top/6_final.odb $(FLOW_DIR)/wgr_top/6_final.spef
+	mkdir -p build/reports
+	env $(call level_env,wgr_top) CLOCK_PINS_DB=$(FLOW_DIR)/wgr_top/6_final.odb \
+	  CLOCK_PINS_SPEF=$(FLOW_DIR)/wgr_top/6_final.spef CLOCK_PINS_OUT=build/reports/clock_pins_top.txt \
+	  $(OPENROAD) scripts/clock_pins.tcl
+
+# Must fail: the parasitics missing, so the report cannot time the wires
+clock-pins-bad: $(FLOW_DIR)/wgr_top/6_final.odb
+	mkdir -p build/reports
+	env $(call level_env,wgr_top) CLOCK_PINS_DB=$(FLOW_DIR)/wgr_top/6_final.odb \
+	  CLOCK_PINS_SPEF=build/reports/no_such.spef CLOCK_PINS_OUT=build/reports/clock_pins_bad.txt \
+	  $(OPENROAD) scripts/clock_pins.tcl > build/reports/clock_pins_bad.log 2>&1; \
+	test $$? -ne 0 && test ! -e build/reports/clock_pins_bad.txt && \
+	  grep -q "clock_pins: build/reports/no_such.spef does not exist" build/reports/clock_pins_bad.log
 cell-breakdown:
 	$(CELL_BREAKDOWN) $(foreach level,wgr_top wgr_slice wgr_xbar,$(FLOW_DIR)/$(level)/6_final.odb) --rules
 
