@@ -181,9 +181,8 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # A root buffer at the clock port drives the centre buffer, which drives
 # the registers' tree and one buffer for each group of partition pins
-# (north slices, south slices, crossbar); a slice pair's buffer stands
-# between its pins, and the crossbar's as set out below. Every partition
-# pin sees the same three stages and no delay cell.
+# (north slices, south slices, crossbar), placed between its pins. Every
+# partition pin sees the same three stages and no delay cell.
 set branch_loads {}
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isInputSignal]} {
@@ -209,31 +208,10 @@ foreach iterm $partition_pins {
   dict lappend group_points $group $point
 }
 
-# The crossbar's clock pin loads its buffer with 2.0 fF against 19.7 fF for
-# each slice pin (run 23's views). A buffer at the pin, even a BUFx2, left it
-# 17 ps ahead of the slice pins at this stage and 23 ps ahead routed (run
-# 23). Its buffer therefore stands beside the group buffer of the slice pair
-# on the pin's side of the crossbar, 12 um nearer the pin: its input takes
-# the same branch of the centre net as theirs, and the wire to the pin, about
-# 34 um, stands in for the slices' pin load. The sizes below then balance it.
-set group_location [dict create]
-foreach group [dict keys $group_points] {
-  dict set group_location $group [mean_point [dict get $group_points $group]]
-}
-if {[dict exists $group_location crossbar]} {
-  lassign [dict get $group_location crossbar] pin_x pin_y
-  set pair [expr {$pin_y > $crossbar_middle ? "north" : "south"}]
-  lassign [dict get $group_location $pair] pair_x pair_y
-  set step [expr {$pin_x < $pair_x ? -12.0 : 12.0}]
-  dict set group_location crossbar [list [expr {$pair_x + $step}] $pair_y]
-  puts [format "cts: crossbar group buffer beside the %s pair at (%.1f, %.1f)" $pair \
-          [expr {$pair_x + $step}] $pair_y]
-}
-
 set group_inputs {}
 foreach group [dict keys $group_loads] {
   set group_buffer [insert_ahead $group_cell [dict get $group_loads $group] \
-                      [dict get $group_location $group] clock_group_$group]
+                      [mean_point [dict get $group_points $group]] clock_group_$group]
   lappend group_inputs [input_of $group_buffer]
 }
 
