@@ -151,10 +151,14 @@ mean at every corner in the partitions, and within 1.1 ps (``clk``) and 2.0 ps
 The flow writes its own mean beside each partition's views
 (``views/LEVEL_CORNER_clock.txt``), from the late arrival at every flop, in
 the session that writes the views, whose clock port has no driver. At SS it
-is 390.2 ps for the slice and 435.6 ps for the crossbar in run 15 (416.5 and
-292.4 ps in runs 09 and 08). The top's trunk drives the five partition pins
-at the same time and balances its own registers to the slices' mean
-(Specification, section 8.2).
+is 372.3 ps for the slice and 428.5 ps for the crossbar in run 23 (390.2 and
+435.6 ps in run 15, 416.5 and 292.4 ps in runs 09 and 08). The top's trunk
+drives the five partition pins through the same three stages. Routed, the
+crossbar's pin arrives 19 to 23 ps before the slices' (139.5 against 158.3
+to 162.5 ps at SS, run 23, ``make clock-pins``), and at the tree stage the
+crossbar's and the top registers' mean flop arrivals lie 39 to 46 ps after
+the slices'. Budget version 2 carries these offsets (Specification,
+section 8.2).
 
 
 3 Resets

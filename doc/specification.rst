@@ -701,6 +701,48 @@ registers' means at the slices' are not met. Budget version 2, derived from
 run 20's flat timing, carries this offset (Crawfish-WGR Partition
 Constraint Set, section 6.11).
 
+Routed, the pins lie further apart than the tree stage's estimate. On run
+23's final database and its extraction (``make clock-pins``, SS) the
+crossbar's pin arrives at 139.5 ps and the slices' at 158.3 to 162.5 ps,
+23.0 ps apart, against 17.4 ps at the tree stage. Two causes are
+measured there:
+
+- the crossbar's pin loads its group buffer with 2.0 fF, against 19.7 fF
+  for each slice pin (the partitions' views), so the same three stages
+  bring it early, although its group buffer is the smallest (BUFx2);
+- the centre net's south branch, which also feeds the head of the
+  registers' tree, reaches its group buffer 3.0 ps after the north branch
+  (113.4 against 110.4 ps), and its group buffer sees 61.2 ps of input
+  slew against 54.5 ps.
+
+The slices' pins also arrive after the 150 ps target (158.3 to 162.5 ps
+routed). The root buffer drives the centre buffer over 177 um, whose
+input sees 79.1 ps of slew, and the centre buffer takes 40 ps.
+
+Run 24 tried a third arrangement (commit d569da2, not kept): the
+crossbar's group buffer beside the south pair's group buffer, 12 um
+nearer the crossbar's pin, so that its input takes the south branch and
+its wire of about 34 um to the pin stands in for the slice pins' load. At
+the tree stage the pins came within 5.6 ps (152.0 to 157.6 ps, the
+crossbar on a BUFx4); routed, within 12.4 ps (155.9 to 168.3 ps). The
+south branch reached its group buffers 6.0 ps after the north one on its
+routed wires, with one more load on it, and the crossbar's wire came out
+slower than its estimate. The same change moved the crossbar's mean flop
+arrival from 566.0 to 586.1 ps at the tree stage, 60 ps after the
+slices', and the top's hold at FF to +0.1 ps at sign-off (runs/24).
+
+With the crossbar's present tree the pin spread and the crossbar's mean
+cannot both meet their targets. At hand-off the crossbar's own tree is
+428.5 ps at SS against the slice's 372.3 ps (the views of run 23). The
+crossbar's delay cells match its mean to the slice's at the tree stage
+(456.3 against 455.2 ps in run 23), but between the tree stage's estimate
+and the hand-off view the slice's mean falls by 83 ps (routed wires, the
+gate step's LVT swaps and the repair rounds) and the crossbar's by 28 ps.
+A crossbar pin level with the slices' therefore puts the crossbar's flops
+about 56 ps after theirs. Matching the crossbar's tree to the slice's
+hand-off mean and then bringing its pin level with the slices' would meet
+both; that takes the crossbar and the top built again.
+
 8.3 Clock-domain crossings
 --------------------------
 

@@ -50,6 +50,9 @@ Run     Level                          Stage       WNS       TNS      Hold   Ove
 23      ``wgr_top``, version 2         GR          -19.5     -117.1   5.0    0         -      -
 23      ``wgr_top``, version 2         sign-off    37.3      0.0      2.2    0         0      13,546 cells, 2,381 um2
 23      all, flat, version 2           flat        8.1       -        2.2    -         -      -
+24      ``wgr_top``, trunk trial       GR          -10.7     -38.1    5.0    0         -      -
+24      ``wgr_top``, trunk trial       sign-off    28.6      0.0      0.1    0         0      2,411 um2
+24      all, flat, trunk trial         flat        8.1       -        4.4    -         -      -
 ======  =============================  ==========  ========  =======  =====  ========  =====  =========================
 
 Records:
@@ -77,3 +80,4 @@ Records:
 - `21 make signoff from a fresh clone, against budget version 2 <21_clean_budget_v2.rst>`_
 - `22 make signoff from a fresh clone, the release run <22_release_run.rst>`_
 - `23 One uninterrupted make signoff from a fresh clone, release 1.0 <23_clean_release_run.rst>`_
+- `24 The crossbar's group buffer beside the south pair's, not kept <24_crossbar_group_beside_pair.rst>`_

@@ -42,7 +42,13 @@ setup margin is +14.4 ps against +29.4 ps there (runs/23, section 2), so
 each figure below names its run. Two targets are not met and stay in
 `signoff/pending`: the routed cell count (180,156 against about 105,000)
 and the SRAM power that the locked limits count twice; the top's clock
-pins spread 17.4 ps against a 10 ps target. The RTL
+pins spread 23.0 ps on routed wires against a 10 ps target. Run 24 tried a
+third trunk arrangement on run 23's build, from the top's tree stage on,
+and brought the spread to 12.4 ps; it was not kept, since it put the
+crossbar's flops 60 ps after the slices' and the top's hold at FF at
++0.1 ps ([runs/24](runs/24_crossbar_group_beside_pair.rst)). Every input
+of the flow at this commit is release 1.0's; since then only the routed
+clock-pin report (`make clock-pins`) and records were added. The RTL
 was frozen at commit f43741c; two changes since have a sign-off report as
 their reason: the registered in-flight read-back (commit 6740b7d, run 09)
 and the slice's `xb_rx` capture register on enable flops in place of a clock
@@ -74,7 +80,7 @@ bench on the RTL of the commit that holds this README.
 |---|---|---|---|
 | Core clock, sign-off slack (setup at SS, hold at every corner) | >= 0 | budget version 2, run 23: crossbar +14.4 / +5.1 ps, slice +7.2 / +4.9 ps, top +37.3 / +2.2 ps (hold at FF on a scan hop of the pressure block); run 22: crossbar +29.4 / +5.5 ps, top +53.6 / +0.05 ps; version 1: crossbar +25.5 / +6.4 ps and slice +3.8 / +4.7 ps (run 18), top hold -2.8 ps at FF (run 20) | [runs/23](runs/23_clean_release_run.rst), [runs/22](runs/22_release_run.rst), [runs/18](runs/18_capture_enable_run.rst), [runs/20](runs/20_top_trunk_held.rst) |
 | Core clock, flat across the hierarchy | >= 0 | run 23: setup +8.1 ps at SS, hold +2.9 ps at SS and +2.2 ps at FF; engine ports +41.4 ps setup and +28.0 ps hold at worst | [runs/23](runs/23_clean_release_run.rst), [doc/budget_slack.rst](doc/budget_slack.rst) |
-| Top clock, port to partition pin and spread | 150 ps, 10 ps | 137.5 to 154.9 ps, spread 17.4 ps (the 10 ps spread not met) | run 23 (`reports/5_1_clock_structure.txt`; runs 21 and 22 the same to 0.1 ps), specification 8.2 |
+| Top clock, port to partition pin and spread | 150 ps, 10 ps | 139.5 to 162.5 ps routed, spread 23.0 ps (`make clock-pins`); 137.5 to 154.9 ps and 17.4 ps at the tree stage (`reports/5_1_clock_structure.txt`; runs 21 and 22 the same to 0.1 ps); neither target met. Run 24's arrangement, not kept: 155.9 to 168.3 ps, 12.4 ps routed | run 23, [runs/24](runs/24_crossbar_group_beside_pair.rst), specification 8.2 |
 | Sustained rate, lowest of ten port rates | 100% | 100% | bench `+test=workload`, `FIGURE port_rate_pct` |
 | Crossbar credit loop | <= 5 cycles | 5 cycles | bench `+test=workload`, `FIGURE credit_loop_cycles` |
 | Cells, synthesized | 105,000 | 126,950 (4 x 27,476 + 10,823 + 6,223) | synthesis of runs 12 to 14 |
@@ -120,6 +126,7 @@ on its deliberate fault and must fail there. Other targets:
 | `make budgets-v2 FLAT=... PORTS=... RUN=...`, `make budgets-v2-bad` | Budget version 2 derived once from a named flat-timing run (run 20's tables are in `runs/`), and its deliberate fault |
 | `make budget-table`, `make budget-table-bad` | Slack at every slice port by placement and budget version ([doc/budget_slack.rst](doc/budget_slack.rst)) |
 | `make cell-breakdown`, `make cell-breakdown-bad` | Routed cells of each level by kind |
+| `make clock-pins`, `make clock-pins-bad` | The top's trunk buffers and partition clock pins at SS on the final database and its SPEF (arrival, slew, spread; a report, no verdict), and its deliberate fault |
 | `make drop-maps` | Static-drop pictures of each level from its last sign-off |
 | `make picture`, `make pictures` | Floorplan picture of the top, and the other layout pictures |
 | `make test` | Reference model tests |
