@@ -69,7 +69,7 @@ The table below gives the state of each part of the hand-off.
 | Full `signoff run`, func and shift | Budget version 2, run 23, figures recorded: crossbar PASS (setup +14.4 ps, hold +5.1 ps), slice PASS (+7.2 ps, +4.9 ps), top PASS (+37.3 ps, +2.2 ps at FF, IR 0.99%, levels passed on the partitions' own runs); `--release` PASS at every level, lock and record checks included ([runs/23](runs/23_clean_release_run.rst)). Run 22 passed every level too (crossbar +29.4 / +5.5 ps, top +53.6 / +0.05 ps). Version 1: crossbar and slice PASS (run 18), top FAIL (run 20) |
 | Flat timing (`make flat-timing`) | Run 23, four slice placements, func and shift, SS and FF: PASS, setup +8.1 ps, hold +2.2 ps; every slice port meets version 2 in every placement (engine ports +41.4 ps setup, +28.0 ps hold at worst). Run 20 against version 1 failed on hold only (-2.8 ps) ([doc/budget_slack.rst](doc/budget_slack.rst)) |
 | Budget version 2 | Derived once from run 20's flat timing (`make budgets-v2`, both input tables in `runs/`), in use since commit 77d71e5 ([doc/constraint_set.rst](doc/constraint_set.rst), section 6.11), and closed at every level and flat in runs 22 and 23; both versions' slack at every slice port by placement in [doc/budget_slack.rst](doc/budget_slack.rst) (`make budget-table`, runs 20 and 23) |
-| CI (`.ci/run`) | 19 of 19 steps pass on a fresh clone of commit c616238 with an empty HOME, in 16 min 35 s on a machine of 15 cores that ran run 23 beside it (the CI run niced; the slice placement chain is the longest); the landing of 8ae58b6 took 1,521 s in CI. `.ci/run` installs pytest for the `python3` that PATH gives (pip, else the distribution's package, else the system Python put first on PATH), since a pyenv Python could not import the distribution's pytest and stopped the last CI run after 2 s |
+| CI (`.ci/run`) | 19 of 19 steps pass on a fresh clone of commit f92f916 with an empty HOME, in 15 min 02 s on an idle machine of 15 cores (the slice placement chain is the longest; c616238 took 16 min 35 s beside run 23); the landing of 7e8a92b took 854 s in CI. `.ci/run` installs pytest for the `python3` that PATH gives (pip, else the distribution's package, else the system Python put first on PATH), since a pyenv Python could not import the distribution's pytest and stopped the last CI run after 2 s |
 
 ## Targets and results
 
