@@ -24,9 +24,9 @@ uncertainty_ns = [0.008, 0.030]
 top_layer = "M6"
 top_supply_layer = "M6"
 
-[power]
-macro_mw.fakeram_256x128 = 3.0
-macro_mw.fakeram7_256x32 = 1.0
+# SRAM power: the kit's models give about 3 mW for each 256x128 and each
+# 256x32 at 1.06 GHz, which meets the specification's 3 mW and exceeds its
+# 1 mW, so nothing is added to them ([power] macro_mw adds to the model's)
 
 # outline at 54% and 2:1 (203.04 x 101.52 um), fixed at RTL freeze
 [[goal]]
