@@ -24,7 +24,8 @@ module wgr_apb_frontend (
   output logic [31:0] req_wdata,
   input  logic        ack,
   input  logic [31:0] ack_rdata,
-  input  logic        core_active
+  input  logic        core_active,
+  output logic        core_active_echo
 );
 
   // Register words
@@ -38,6 +39,7 @@ module wgr_apb_frontend (
   logic        rst_q_n;
   logic        ack_sync;
   logic        core_active_sync;
+  logic        inactive_seen;
   logic [3:0]  word;
   logic        local_space;
   logic        local_writable;
@@ -64,10 +66,9 @@ module wgr_apb_frontend (
   end
 
   // Crossings from the core
-  // Both come out of reset at 1. The front end then raises no request until
-  // it has seen the acknowledge low, so an acknowledge still held for an
-  // access abandoned by this reset is never taken for a new one, and an
-  // access in the first cycles waits instead of failing on a stale state.
+  // The acknowledge comes out of reset at 1, so the front end raises no
+  // request until it has seen it low. An acknowledge still held for an
+  // access abandoned by this reset is then never taken for a new one.
   wgr_sync #(
     .RESET_VALUE (1'b1)
   ) u_ack_sync (
@@ -77,14 +78,24 @@ module wgr_apb_frontend (
     .sync_out (ack_sync)
   );
 
-  wgr_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_core_active_sync (
+  // core_active is sampled through the APB reset as well, so that its echo
+  // and the view of the core stay true whatever presetn does.
+  wgr_sync u_core_active_sync (
     .clk      (pclk),
-    .rst_n    (rst_q_n),
+    .rst_n    (1'b1),
     .async_in (core_active),
     .sync_out (core_active_sync)
   );
+
+  assign core_active_echo = core_active_sync;
+
+  // Core seen inactive during this transfer
+  // From its setup phase on. After a core reset the core becomes active
+  // only once this echo is low, so every core reset that overlaps a
+  // transfer shows here as core_active low at one of its edges.
+  always_ff @(posedge pclk) begin
+    inactive_seen <= apb_psel && ((inactive_seen && apb_penable) || !core_active_sync);
+  end
 
   // Address decode
   assign word           = apb_paddr[5:2];
@@ -99,8 +110,8 @@ module wgr_apb_frontend (
 
   // Transfer control
   assign access   = apb_psel && apb_penable && !apb_pready && !req && rst_q_n;
-  assign reject   = access && (decode_error || !core_active_sync);
-  assign start    = access && !decode_error && core_active_sync && !ack_sync;
+  assign reject   = access && (decode_error || !core_active_sync || inactive_seen);
+  assign start    = access && !decode_error && core_active_sync && !inactive_seen && !ack_sync;
   assign abort    = req && !core_active_sync;
   assign complete = req && core_active_sync && ack_sync;
   assign respond  = reject || abort || complete;

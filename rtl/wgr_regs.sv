@@ -17,6 +17,7 @@ module wgr_regs
   output logic                           apb_ack,
   output logic [31:0]                    apb_ack_rdata,
   output logic                           core_active,
+  input  logic                           core_active_echo,
 
   // Slice configuration
   output logic [ENGINES-1:0]             cfg_req_valid,
@@ -57,6 +58,7 @@ module wgr_regs
   state_t                    state;
   logic                      rst_q_n;
   logic                      req_sync;
+  logic                      echo_sync;
   logic                      start;
   logic                      busy;
   logic                      abandoned;
@@ -87,10 +89,11 @@ module wgr_regs
     rst_q_n <= rst_n;
   end
 
-  // Request synchronizer
-  // Comes out of reset at 1, so that the core becomes active only after it
-  // has seen the request low. An access in flight when the core reset is
-  // then aborted by the APB side and never performed afterwards.
+  // Request and echo synchronizers
+  // Both come out of reset at 1. core_active then rises only once the front
+  // end's echo of it and the request have been seen low after the reset, so
+  // the front end sees every core reset, however short, and no request
+  // raised before it is served after it.
   wgr_sync #(
     .RESET_VALUE (1'b1)
   ) u_req_sync (
@@ -100,11 +103,20 @@ module wgr_regs
     .sync_out (req_sync)
   );
 
+  wgr_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_echo_sync (
+    .clk      (clk),
+    .rst_n    (rst_q_n),
+    .async_in (core_active_echo),
+    .sync_out (echo_sync)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_active <= 1'b0;
     end else begin
-      core_active <= core_active || !req_sync;
+      core_active <= core_active || (!echo_sync && !req_sync);
     end
   end
 

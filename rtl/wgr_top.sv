@@ -132,6 +132,7 @@ module wgr_top
   logic                                       apb_ack;
   logic [31:0]                                apb_ack_rdata;
   logic                                       core_active;
+  logic                                       core_active_echo;
 
   // Scan chains through the partitions
   logic [ENGINES+1:0][PART_CHAINS-1:0]        scan_chain;
@@ -421,52 +422,54 @@ module wgr_top
   // ==========================================================================
 
   wgr_apb_frontend u_apb_frontend (
-    .pclk        (pclk),
-    .rst_n       (apb_rst_n),
-    .scan_en     (scan_en),
-    .apb_psel    (apb_psel),
-    .apb_penable (apb_penable),
-    .apb_pwrite  (apb_pwrite),
-    .apb_paddr   (apb_paddr),
-    .apb_pwdata  (apb_pwdata),
-    .apb_prdata  (apb_prdata),
-    .apb_pready  (apb_pready),
-    .apb_pslverr (apb_pslverr),
-    .req         (apb_req),
-    .req_write   (apb_req_write),
-    .req_addr    (apb_req_addr),
-    .req_wdata   (apb_req_wdata),
-    .ack         (apb_ack),
-    .ack_rdata   (apb_ack_rdata),
-    .core_active (core_active)
+    .pclk             (pclk),
+    .rst_n            (apb_rst_n),
+    .scan_en          (scan_en),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr),
+    .req              (apb_req),
+    .req_write        (apb_req_write),
+    .req_addr         (apb_req_addr),
+    .req_wdata        (apb_req_wdata),
+    .ack              (apb_ack),
+    .ack_rdata        (apb_ack_rdata),
+    .core_active      (core_active),
+    .core_active_echo (core_active_echo)
   );
 
   wgr_regs u_regs (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .apb_req        (apb_req),
-    .apb_req_write  (apb_req_write),
-    .apb_req_addr   (apb_req_addr),
-    .apb_req_wdata  (apb_req_wdata),
-    .apb_ack        (apb_ack),
-    .apb_ack_rdata  (apb_ack_rdata),
-    .core_active    (core_active),
-    .cfg_req_valid  (cfg_req_valid),
-    .cfg_req_write  (cfg_req_write),
-    .cfg_req_target (cfg_req_target),
-    .cfg_req_node   (cfg_req_node),
-    .cfg_req_wdata  (cfg_req_wdata),
-    .cfg_rsp_valid  (cfg_rsp_valid),
-    .cfg_rsp_rdata  (cfg_rsp_rdata),
-    .cfg_enable     (cfg_enable),
-    .cfg_threshold  (cfg_threshold),
-    .clear_done     (clear_done),
-    .router_idle    (router_idle),
-    .link_up        (d2d_link_up),
-    .peer_up        (peer_up),
-    .pressure       (pressure),
-    .d2d_credits    (d2d_credits)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .apb_req          (apb_req),
+    .apb_req_write    (apb_req_write),
+    .apb_req_addr     (apb_req_addr),
+    .apb_req_wdata    (apb_req_wdata),
+    .apb_ack          (apb_ack),
+    .apb_ack_rdata    (apb_ack_rdata),
+    .core_active      (core_active),
+    .core_active_echo (core_active_echo),
+    .cfg_req_valid    (cfg_req_valid),
+    .cfg_req_write    (cfg_req_write),
+    .cfg_req_target   (cfg_req_target),
+    .cfg_req_node     (cfg_req_node),
+    .cfg_req_wdata    (cfg_req_wdata),
+    .cfg_rsp_valid    (cfg_rsp_valid),
+    .cfg_rsp_rdata    (cfg_rsp_rdata),
+    .cfg_enable       (cfg_enable),
+    .cfg_threshold    (cfg_threshold),
+    .clear_done       (clear_done),
+    .router_idle      (router_idle),
+    .link_up          (d2d_link_up),
+    .peer_up          (peer_up),
+    .pressure         (pressure),
+    .d2d_credits      (d2d_credits)
   );
 
   // Status

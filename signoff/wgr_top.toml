@@ -58,8 +58,8 @@ reason = "the registers are 32-bit words, so the byte offset within a word is ig
 # APB to core handshake
 [[crossing]]
 scheme = "synchroniser"
-from   = ["apb_req", "apb_ack", "core_active"]
-reason = "request and acknowledge of the four-phase APB handshake, and the core's busy flag read by STATUS, each through a two-flop synchroniser"
+from   = ["apb_req", "apb_ack", "core_active", "core_active_echo"]
+reason = "request and acknowledge of the four-phase APB handshake, the core's active flag, on which the front end refuses and ends accesses, and the front end's echo of it, which the core waits for after its reset; each through a two-flop synchroniser"
 
 [[crossing]]
 scheme = "reset"

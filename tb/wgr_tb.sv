@@ -19,6 +19,8 @@ module wgr_tb;
 
   real  period_ns;
   real  high_ns;
+  real  pclk_half_ns;
+  logic pclk_stopped;
   logic clk;
   logic pclk;
   logic rst_n;
@@ -35,9 +37,11 @@ module wgr_tb;
   end
 
   initial begin
-    pclk = 1'b0;
+    pclk_half_ns = 5.0;
+    pclk_stopped = 1'b0;
+    pclk         = 1'b0;
     #3.3;
-    forever #5 pclk = ~pclk;
+    forever #(pclk_half_ns) pclk = !pclk && !pclk_stopped;
   end
 
   // ==========================================================================
@@ -269,6 +273,7 @@ module wgr_tb;
   logic        checks_armed;
   logic [31:0] random_state;
   int          reset_edges;
+  int          apb_waits;
   int          tx_outstanding;
   int          tx_outstanding_most;
   int          tx_credit_limit;
@@ -298,6 +303,7 @@ module wgr_tb;
     cycle               = 0;
     checks_armed        = 1'b0;
     reset_edges         = 0;
+    apb_waits           = 0;
     tx_outstanding      = 0;
     tx_outstanding_most = 0;
     tx_credit_limit     = 16;
@@ -467,6 +473,7 @@ module wgr_tb;
     logic timed_out;
     int   waits;
     u_apb.access(write, address, data, immediate, read_data, error, aborted, timed_out, waits);
+    apb_waits = waits;
     if (timed_out) fail($sformatf("APB %s of %04h got no pready", write ? "write" : "read", address));
     if (aborted) fail($sformatf("APB %s of %04h was cut by an APB reset", write ? "write" : "read", address));
     if (error && waits != 1 && most_waits <= 16) begin
@@ -526,6 +533,9 @@ module wgr_tb;
   endtask
 
   task automatic start_router(logic peer_held);
+    logic [31:0] status;
+    logic        error;
+    int          tries;
     rst_n           = 1'b0;
     presetn         = 1'b0;
     ingress_allowed = 1'b0;
@@ -536,11 +546,18 @@ module wgr_tb;
     rst_n = 1'b1;
     @(negedge pclk);
     #1;
-    presetn = 1'b1;
-    cycles(2);
+    presetn      = 1'b1;
     checks_armed = 1'b1;
     peer_reset   = peer_held;
-    wait_status(STATUS_CLEAR_DONE, 1'b1, 40, "the node map clear after reset");
+
+    // STATUS until it reads without pslverr and with CLEAR_DONE. The first read can start before presetn has
+    // passed its synchronizer, so a refusal may take more than one wait state.
+    tries = 0;
+    do begin
+      apb(1'b0, REG_STATUS, 32'd0, status, error, 20);
+      tries++;
+    end while ((error || !status[STATUS_CLEAR_DONE]) && tries < 40);
+    if (error || !status[STATUS_CLEAR_DONE]) fail($sformatf("STATUS reads %08h, error %0d, after %0d reads from reset", status, error, tries));
   endtask
 
   task automatic program_node(int node);
@@ -1654,6 +1671,157 @@ module wgr_tb;
     if (timed_out) fail("an APB access timed out around an APB reset");
   endtask
 
+  // Write across a core reset
+  localparam logic [31:0] SWEEP_THRESHOLD = 32'h0000_0107;
+
+  realtime ready_rise_time;
+  int      sweep_writes;
+  int      sweep_completed;
+
+  always @(posedge apb_pready) ready_rise_time = $realtime;
+
+  task automatic write_across_reset(logic [15:0] address, int step, int length, int apart);
+    logic [31:0] data;
+    logic        error;
+    logic [31:0] taken;
+    real         pclk_period_ns;
+    realtime     fall_time;
+    realtime     setup_time;
+    realtime     last_fall_time;
+    realtime     last_rise_time;
+    realtime     promised_time;
+    realtime     read_time;
+    int          tries;
+    string       register_name;
+    string       trial;
+
+    pclk_period_ns = 2.0 * pclk_half_ns;
+    if (address == REG_CTRL) register_name = "CTRL";
+    else register_name = "THRESHOLD0";
+    trial = $sformatf("%s write %0d/12 pclk before a core reset of %0d cycles%s, pclk %0.0f ns", register_name, step, length,
+                      apart == 0 ? "" : $sformatf(" and another %0d cycles later", apart), pclk_period_ns);
+
+    // Setup phase step twelfths of a pclk period before the fall, ingress open until the reset acts
+    ingress_allowed = 1'b1;
+    ready_rise_time = 0.0;
+    @(negedge pclk);
+    fall_time  = $realtime + step * pclk_period_ns / 12.0;
+    setup_time = $realtime + pclk_half_ns;
+    fork
+      apb(1'b1, address, address == REG_CTRL ? 32'd1 : SWEEP_THRESHOLD, data, error, 20, 1'b1);
+      begin
+        #(step * pclk_period_ns / 12.0);
+        rst_n          = 1'b0;
+        last_fall_time = $realtime;
+        #(length * period_ns);
+        rst_n          = 1'b1;
+        last_rise_time = $realtime;
+        if (apart != 0) begin
+          #(apart * period_ns);
+          rst_n          = 1'b0;
+          last_fall_time = $realtime;
+          #(length * period_ns);
+          rst_n          = 1'b1;
+          last_rise_time = $realtime;
+        end
+        @(negedge clk);
+        ingress_allowed = 1'b0;
+      end
+    join
+    sweep_writes++;
+    sweep_completed += int'(!error);
+
+    // Only a write that the core domain acknowledged before the reset reached its registers, on the third
+    // clk edge after the fall, may end normally. The front end sees that acknowledge two pclk edges later
+    // and raises pready on the next, so pready rises within three clk and two pclk periods of the fall.
+    if (!error && ready_rise_time > fall_time + 3 * period_ns + 2 * pclk_period_ns) begin
+      fail($sformatf("%s: ended without pslverr %0.2f ns after rst_n fell", trial, ready_rise_time - fall_time));
+    end
+
+    // The setup phase is taken to begin at the rising pclk edge that samples it. A refusal of an access whose
+    // setup edge follows the fall ends within three wait states, because core_active falls within three clk
+    // cycles of the fall, before the first edge of the access phase, and the front end sees it by the second edge.
+    if (error && setup_time > fall_time && apb_waits > 3) begin
+      fail($sformatf("%s: ended with pslverr after %0d wait states", trial, apb_waits));
+    end
+
+    // First access that the reset rule serves
+    promised_time = last_rise_time + 3 * pclk_period_ns;
+    if (last_fall_time + 6 * pclk_period_ns > promised_time) promised_time = last_fall_time + 6 * pclk_period_ns;
+    do @(negedge pclk); while ($realtime < promised_time);
+    read_time = $realtime;
+    apb(1'b0, threshold_address(0), 32'd0, data, error, 16, 1'b1);
+    if (error || data != THRESHOLD_RESET) begin
+      fail($sformatf("%s: THRESHOLD0 reads %08h, error %0d, from %0.2f ns after rst_n rose and %0.2f ns after it fell", trial, data,
+                     error, read_time - last_rise_time, read_time - last_fall_time));
+    end
+
+    // Clear ended
+    while (release_edges < CLEAR_CYCLES) cycles(1);
+    tries = 0;
+    do begin
+      apb(1'b0, REG_STATUS, 32'd0, data, error, 16, 1'b1);
+      tries++;
+    end while (!error && !data[STATUS_CLEAR_DONE] && tries < 4);
+    if (error || !data[STATUS_CLEAR_DONE]) fail($sformatf("%s: STATUS reads %08h, error %0d, after the clear", trial, data, error));
+
+    // No effect, and ingress closed
+    taken         = source_accepted[0];
+    source_run[0] = 1'b1;
+    apb(1'b0, threshold_address(0), 32'd0, data, error, 16, 1'b1);
+    if (error || data != THRESHOLD_RESET) fail($sformatf("%s: THRESHOLD0 reads %08h, error %0d, after the clear", trial, data, error));
+    source_withdraw[0] = 7'd100;
+    source_run[0]      = 1'b0;
+    cycles(2);
+    source_withdraw[0] = '0;
+    if (source_accepted[0] != taken) fail($sformatf("%s: ingress took %0d records after the clear", trial, source_accepted[0] - taken));
+  endtask
+
+  // Pairs of resets start up to four periods before the first, so that some writes are acknowledged in time
+  task automatic sweep_core_resets();
+    sweep_writes    = 0;
+    sweep_completed = 0;
+    source_gap[0]   = '0;
+    source_quota[0] = UNLIMITED;
+    for (int period = 10; period <= 20; period += 10) begin
+      pclk_half_ns = period / 2.0;
+      for (int length = 3; length <= 4; length++) begin
+        for (int step = 0; step <= 24; step++) begin
+          write_across_reset(threshold_address(0), step, length, 0);
+          write_across_reset(REG_CTRL, step, length, 0);
+        end
+      end
+      for (int step = 0; step <= 48; step += 4) write_across_reset(step % 8 == 0 ? threshold_address(0) : REG_CTRL, step, 3, 2 + step / 4 % 5);
+    end
+    pclk_half_ns = 5.0;
+    $display("core reset sweep: %0d writes, %0d ended without pslverr", sweep_writes, sweep_completed);
+  endtask
+
+  // Core reset while pclk is held low between two accesses
+  task automatic reset_with_pclk_stopped();
+    logic [31:0] data;
+    logic        error;
+
+    @(negedge pclk);
+    pclk_stopped = 1'b1;
+    reset_core(4);
+    cycles(20);
+    pclk_stopped = 1'b0;
+
+    // The first access may be refused, the next one is served
+    apb(1'b1, threshold_address(0), SWEEP_THRESHOLD, data, error);
+    write_register(threshold_address(1), 32'h0000_0203);
+
+    // Clear ended
+    while (release_edges < CLEAR_CYCLES) cycles(1);
+    wait_status(STATUS_CLEAR_DONE, 1'b1, 4, "the node map clear after a reset with pclk stopped");
+    expect_register(threshold_address(0), error ? THRESHOLD_RESET : SWEEP_THRESHOLD, "THRESHOLD0 written as pclk ran again");
+    expect_register(threshold_address(1), 32'h0000_0203, "THRESHOLD1 written after that");
+    write_register(threshold_address(0), THRESHOLD_RESET);
+    write_register(threshold_address(1), THRESHOLD_RESET);
+    $display("write after a core reset with pclk stopped: %s", error ? "refused" : "served");
+  endtask
+
   localparam logic [7:0][15:0] UNMAPPED = {16'h000C, 16'h0034, 16'h0FFC, 16'h1400, 16'h1FFC, 16'h4000, 16'h8000, 16'hFFFC};
 
   task automatic test_apb();
@@ -1810,6 +1978,12 @@ module wgr_tb;
     peer_send_run = 1'b1;
     cycles(200);
     finish_traffic("the APB test");
+
+    // Core resets of 3 and 4 cycles around a write, at pclk 10 and 20 ns
+    sweep_core_resets();
+
+    // Core reset with pclk stopped
+    reset_with_pclk_stopped();
   endtask
 
   // ==========================================================================
@@ -2162,7 +2336,7 @@ module wgr_tb;
   // Run
   // ==========================================================================
 
-  localparam longint WATCHDOG_CYCLES = 90000;
+  localparam longint WATCHDOG_CYCLES = 150000;
 
   task automatic conclude();
     u_score.check_all_arrived();
