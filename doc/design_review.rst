@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan of Crawfish-WGR was reviewed before design work, and every finding
-was shown with a failing case.  Rows R1 to R13 are the findings on the plan and
-S1 to S6 those of the review of the changes that followed.  M1 and M2 were found
+was shown with a failing case.  Rows R1 to R13 are the findings on the plan,
+S1 to S6 those of the review of the changes that followed, and S7 a fault
+found in the released design.  M1 and M2 were found
 by the protocol models (Protocol models, section 4).
 
 
@@ -194,6 +195,22 @@ and the test or run that covers it.  Testbench runs are named ``+test=NAME``.
        the ack synchronizer resets to 1, so no request is raised before ack has
        been seen low.
      - ``+test=apb``
+   * - S7
+     - serious
+     - A write to THRESHOLD0 is in its access phase when a core reset of four
+       ``clk`` cycles asserts and ends within one ``pclk`` period. The core
+       becomes active again on seeing the request low, 7 ns after the reset,
+       before the front end has seen it inactive; the front end then raises
+       the request on its two-edge-old view, the core performs the write, and
+       the front end ends the access with ``apb_pslverr``. THRESHOLD0 reads the
+       new value after the reset.
+     - The core raises ``core_active`` after a reset only once the front end's
+       echo of it has been low, and the front end refuses or ends every
+       transfer during which it has seen ``core_active`` low, from its setup
+       phase on (Specification, section 5.1).
+     - ``+test=apb`` (writes to THRESHOLD0 and CTRL across core resets of 3
+       and 4 cycles at every twelfth of a ``pclk`` period, at 10 and 20 ns,
+       and pairs of resets a few cycles apart)
    * - M1
      - serious
      - With link_up held low only until the receive side drains, a die that

@@ -112,9 +112,9 @@ been run on a faulty view.
 The block needs the two clocks of section 8.1 of the Specification. ``clk``
 and ``pclk`` are independent and can have any phase relation. Both must run
 while their resets are asserted, because every reset is synchronous inside the
-block. In ``shift`` the tester drives both clocks at the shift period, and no
-chain mixes them. The block's constraints include the clock uncertainty of
-that section.
+block. ``pclk`` may stop between APB accesses. In ``shift`` the tester drives
+both clocks at the shift period, and no chain mixes them. The block's
+constraints include the clock uncertainty of that section.
 
 2.1 Clock arrival
 -----------------
@@ -185,6 +185,10 @@ the testbench runs that apply each reset alone are named in section 3 of the
 
 After a core reset, software must wait for the node map clear, write the
 configuration and set the routing enable again (Specification, section 11.1).
+Accesses are refused with ``apb_pslverr`` until the front end has seen the
+core domain active again. An access whose ``apb_psel`` rises at least 3
+``pclk`` cycles after ``rst_n`` rises and 6 after it fell is performed
+normally, so a driver that retries a refused access needs no timer.
 
 An engine that is reset while the router runs must keep its
 ``engN_in_valid`` and ``engN_out_ready`` low for the time of its reset, so
@@ -340,13 +344,15 @@ synchronizer, with the address, data and read data held in registers while
 they cross. The held buses are constrained to one core period, which is
 shorter than the synchronizers take, so they are stable when they are used.
 
-Every access has at least one wait state. An access that the front end
-refuses (an unmapped address, a write to a read-only register, or any access
-while the core domain is in reset) ends after exactly one wait state with
-``apb_pslverr``. Any other access has at most 16 wait states outside the node
-map clear. A driver therefore reads STATUS until it completes without error
-before it configures the router. After an APB reset, the first access waits
-until the front end has seen the acknowledge low.
+Every access has at least one wait state. An access that the front end refuses
+(an unmapped address, a write to a read-only register, or any access during
+which the front end has seen the core domain inactive) ends after one wait
+state with ``apb_pslverr``, or after up to three if it begins within about one
+``pclk`` cycle after a core reset asserts (Interface, section 7.11). Any other
+access has at most 16 wait states outside the node map clear. A driver
+therefore reads STATUS until it completes without error before it configures
+the router. After an APB reset, the first access waits until the front end has
+seen the acknowledge low.
 
 
 9 Scan
@@ -409,14 +415,16 @@ figures of section 11.
 ==============  ======  ========================  =====
 Level           Share   Worst drop                Run
 ==============  ======  ========================  =====
-``wgr_top``     2.5%    8.3% on VSS, 7.5% on VDD  10
-``wgr_slice``   0.5%    0.84% on VSS              09
-``wgr_xbar``    0.5%    0.26% on VSS              08
+``wgr_top``     2.5%    0.99% on VSS, 0.73% on    23
+                        VDD
+``wgr_slice``   0.5%    0.25% on VSS, 0.17% on    23
+                        VDD
+``wgr_xbar``    0.5%    0.25% on both rails       23
 ==============  ======  ========================  =====
 
-The top and the slice exceed their shares, and both are open items of
-``signoff/pending``. The top's figure is measured with the grid fed at the
-bumps below, and each partition's with ideal supplies on its M6 pins.
+Every level is within its share. The top's figure is measured with the grid
+fed at the bumps below, with the partitions' power counted, and each
+partition's with ideal supplies on its M6 pins.
 
 10.3 Bumps
 ----------

@@ -267,7 +267,8 @@ without protection or write strobes. Every access is 32 bits wide.
 - An access to an unmapped address, a write to a read-only register, and an
   access while the core domain is not active end after one wait state, with
   ``apb_pready`` and ``apb_pslverr`` high in the second cycle of the access
-  phase. They have no effect.
+  phase. They have no effect. Section 7.11 gives the accesses that meet a
+  core reset.
 - Every other access holds ``apb_pready`` low for a number of wait states and
   ends with ``apb_pready`` high for one cycle. Outside the node map clear an
   access has at most 16 wait states. During the clear a node map access waits
@@ -496,7 +497,8 @@ PRESSURE4 reads 1023 while the D2D link is not active.
 
 Each word holds one node map entry in the format of section 2.2 of the
 Specification. A write to NODE_MAP[n] is applied to entry n of all four
-slices. A read of NODE_MAP[n] returns slice 0's entry. NODE_MAP_S[s][n] reads
+slices. A read of NODE_MAP[n] is sent to slice 0 alone and returns its entry.
+NODE_MAP_S[s][n] reads
 and writes slice s alone. Every bit of an entry can be read and written.
 
 6.8 INFLIGHT
@@ -598,6 +600,9 @@ scheduler and reads from the configuration port.
    * - Ingress check in the cycle of a decrement of the same node
      - The check sees the value before the edge, so a record that sees the
        maximum commits one cycle later.
+   * - Configuration read of a counter and ingress
+     - The read takes the counter port for one cycle, and the ingress
+       pipeline holds for that cycle.
 
 7.4 Delivery merge
 ------------------
@@ -613,7 +618,9 @@ FIFO.
      - Outcome
    * - Both FIFOs hold a record when ``eng_out`` can load
      - Round robin. The FIFO that was not served last is served. After reset
-       the delivery FIFO is served first.
+       the delivery FIFO is served first. A record that passes the empty
+       delivery FIFO straight from the ``xb_rx`` register is served as the
+       delivery FIFO's, in the round robin and after reset.
    * - Order between a record from the crossbar and a local record
      - Free. No order is defined between the two paths.
 
@@ -735,7 +742,10 @@ The link state meets records and credits at the pins and inside the crossbar.
      - Kept, and sent after the link is active again.
    * - Records for output 4 in the crossbar or the transmit stages when the
        link stops being active
-     - Discarded (Specification, section 10.3).
+     - Those in the transmit stages are discarded. Output 4 discards those in
+       the crossbar input buffers only while the link is not active, and sends
+       those that remain, in order, once it is active again (Specification,
+       section 10.3).
    * - Records in the receive FIFO when the link stops being active
      - Delivered to this die's engines.
    * - Core reset and a fall of ``d2d_peer_up`` in the same cycle
@@ -780,23 +790,36 @@ Each reset can meet an APB access as below.
      - Outcome
    * - Access starting while the core domain is in reset and seen as not
        active
-     - Ends with ``apb_pslverr`` after one wait state and without effect.
+     - Ends with ``apb_pslverr`` after one wait state and without effect. An
+       access whose ``apb_psel`` rises less than one ``pclk`` cycle plus three
+       ``clk`` cycles after ``rst_n`` falls can end with ``apb_pslverr`` after two
+       or three wait states, also without effect.
    * - Access in progress when the core reset asserts
      - Ends with ``apb_pslverr`` without effect, unless the core domain
        acknowledged it before the reset. It is never performed after the
-       reset, because the core domain becomes active only once it has seen the
-       request low.
-   * - Access in the first cycle after ``rst_n`` rises
-     - Ends with ``apb_pslverr`` without effect if the front end still sees
-       the core domain as not active, and otherwise is performed normally. A
-       node map access then also waits for the clear.
+       reset, because the core domain becomes active again only once the
+       front end has seen ``core_active`` low, and the front end refuses or
+       ends every transfer during which it has seen ``core_active`` low
+       (Specification, section 5.1).
+   * - Access in the first cycles after ``rst_n`` rises
+     - Ends with ``apb_pslverr`` without effect if the front end has seen the
+       core domain as not active since the access's setup phase, and otherwise
+       is performed normally. An access whose ``apb_psel`` rises at least 3
+       ``pclk`` cycles after ``rst_n`` rises and at least 6 cycles after it
+       fell is performed normally. A node map access then also waits for the
+       clear.
+   * - First access after ``pclk`` runs again, with a core reset while it
+       was stopped
+     - Can end with ``apb_pslverr`` without effect, because the front end
+       sees the reset only once ``pclk`` runs.
    * - ``presetn`` asserted during an access
      - The access is abandoned on APB. In the core domain it is either
        performed or dropped, and a write through NODE_MAP is performed in all
        four slices or in none.
    * - Access in the first cycle after ``presetn`` rises
      - Waits until the front end has seen the acknowledge low, then proceeds
-       normally. It ends with ``apb_pslverr`` only if the core domain is not
-       active.
+       normally. It ends with ``apb_pslverr`` only if the front end has seen
+       the core domain as not active since the access's setup phase.
    * - Any access while ``presetn`` is low
-     - ``apb_pready`` stays low and nothing is performed.
+     - From the third ``pclk`` edge at which ``presetn`` is sampled low,
+       ``apb_pready`` stays low and nothing is performed.

@@ -152,8 +152,10 @@ Configuration port     ``wgr_slice_cfg``          Node map and counter access, s
 can arrive in the cycle after the pipeline stops. The ingress pipeline has
 three stages. The first captures the record, the second reads the node map and
 the third makes the steering decision of section 2.3 and commits the record to
-an egress bank or to the local FIFO. A record that cannot be committed waits in
-the third stage and holds every later record of the engine behind it.
+an egress bank or to the local FIFO. The steering decision is taken once, as
+the record enters the third stage. A record that cannot be committed waits in
+the third stage with that decision and holds every later record of the engine
+behind it.
 
 A record bound for a bank is held in the third stage while the in-flight
 counter of its node is at 511. Records bound for the local FIFO are never held
@@ -332,16 +334,30 @@ held. The front end synchronizes the acknowledge, ends the access with
 acknowledge to fall before it raises the next request. This is a four-phase
 handshake over two-flop synchronizers.
 
-If the core domain becomes inactive while an access waits, the access ends
-with ``apb_pslverr`` and the request is lowered. After its own reset the core
-domain becomes active only once it has seen the request low, so an access that
-was waiting across a core reset is never performed afterwards. The core domain
-still completes an access that it has started when the synchronized request
-falls, but it does not acknowledge it.
-After an APB reset the acknowledge synchronizer starts at 1 and the
-synchronizer of the core's active flag starts at 1. The front end therefore
-raises no request until it has seen the acknowledge low, and it does not report
-an error merely because its own reset has just ended.
+The core domain tells the front end whether it is active through
+``core_active``, which the front end synchronizes and sends back as an echo.
+After its own reset the core domain raises ``core_active`` only once it has
+seen both the echo and the request low. A core reset, however short,
+therefore holds ``core_active`` low until the front end has seen it low, and a
+request raised before the reset is never served after it. The synchronizer of
+``core_active`` in the front end is not reset by ``presetn``, so the echo and
+the front end's view stay true through an APB reset.
+
+The front end refuses an access, with ``apb_pslverr`` after one wait state, if
+it has seen ``core_active`` low at any edge since the access's setup phase. It
+ends an access whose request is already raised with ``apb_pslverr`` as soon as
+it sees ``core_active`` low, and lowers the request. ``core_active`` falls
+within three ``clk`` cycles of ``rst_n`` falling, and the front end sees it
+low two ``pclk`` edges later. An access whose ``apb_psel`` rises less than one
+``pclk`` cycle after ``core_active`` falls can therefore end after two or three
+wait states. Every core reset that overlaps a transfer is seen at one of the
+transfer's edges, so an access that ends with ``apb_pslverr`` has no effect
+after the reset, and no access that overlaps a core reset is performed after
+it. The core domain still completes an access that it has started when the
+synchronized request falls, but it does not acknowledge it.
+
+After an APB reset the acknowledge synchronizer starts at 1, so the front end
+raises no request until it has seen the acknowledge low.
 
 5.2 Register block
 ------------------
@@ -350,8 +366,9 @@ The register block is in the core domain. It holds the routing enable, the
 four class thresholds and the D2D transmit credit count, and it returns status,
 pressure, node map entries and in-flight counts. A node map write through the
 common window is sent to the four slices in the same cycle, and the access is
-acknowledged when all four have responded. Reads through the common window
-return slice 0's copy. The per-slice windows reach one slice. No register bit
+acknowledged when all four have responded. A read through the common window
+is sent to slice 0 alone and returns its copy. The per-slice windows reach one
+slice. No register bit
 is written by both software and hardware. The register map is given in
 Crawfish-WGR Interface.
 
@@ -752,11 +769,12 @@ its method.
 =========================  ================  ============================================================
 Signal                     Direction         Method
 =========================  ================  ============================================================
-request                    pclk to clk       ``wgr_sync``, reset value 0
+request                    pclk to clk       ``wgr_sync``, reset value 1
 address, data, direction   pclk to clk       Held in registers while the request is high
 acknowledge                clk to pclk       ``wgr_sync``, reset value 1
 read data, error           clk to pclk       Held in registers while the acknowledge is high
-core active                clk to pclk       ``wgr_sync``, reset value 1
+core active                clk to pclk       ``wgr_sync``, not reset
+core active echo           pclk to clk       ``wgr_sync``, reset value 1
 ``rst_n``                  pin to clk        ``wgr_reset_sync``
 ``presetn``                pin to pclk       ``wgr_reset_sync``
 =========================  ================  ============================================================
@@ -810,7 +828,11 @@ A core reset while ``presetn`` stays high has the following effects.
 - The APB front end keeps running. An access that overlaps the core reset
   ends with ``apb_pslverr`` and has no effect, unless the core domain
   acknowledged it before the reset. A register write that completes before
-  the reset is erased by it like every other register value.
+  the reset is erased by it like every other register value. An access
+  whose ``apb_psel`` rises at least 3 ``pclk`` cycles after ``rst_n`` rises
+  and at least 6 cycles after it fell is performed normally. An earlier one
+  can end with ``apb_pslverr`` without effect (section 5.1), and so can the
+  first access after ``pclk`` runs again if it was stopped during the reset.
 - After the reset, ingress stays closed until the node map clear has ended and
   software has set ROUTE_EN again.
 
@@ -844,8 +866,10 @@ Port group             During core reset                 Opens when
 APB                    ``apb_pslverr``                   Core active seen in the ``pclk`` domain
 =====================  ================================  =================================================
 
-While ``presetn`` is low, ``apb_pready`` stays low and no APB access
-completes. The crossbar and slice credit counters are reset together with the
+From the third ``pclk`` edge at which ``presetn`` is sampled low,
+``apb_pready`` stays low and no APB access completes. An access that is
+ending can still complete in the first one or two cycles, because
+``presetn`` passes a two-flop synchronizer. The crossbar and slice credit counters are reset together with the
 buffers that they count, so no credit is exchanged at the end of a reset.
 
 
@@ -855,15 +879,20 @@ buffers that they count, so no credit is exchanged at the end of a reset.
 10.1 Link state
 ---------------
 
-The link is active when this die's ``d2d_link_up`` and the other die's, seen
-here as ``d2d_peer_up``, are both high. ``d2d_link_up`` is low during a core
-reset. It falls whenever the link stops being active, which is when
-``d2d_peer_up`` falls while the link is active. It rises again only when all
-of the following hold.
+The other die's ``d2d_link_up`` is seen here as ``d2d_peer_up``. The link is
+active in a cycle in which ``d2d_link_up`` is high and ``d2d_peer_up`` was
+high two cycles earlier, as the receive rule of Interface section 2.3 takes
+it. ``d2d_link_up`` is low during a core reset. It falls at the end of an
+active cycle c when ``d2d_peer_up`` was low in cycle c - 1. So when
+``d2d_peer_up`` is high for one cycle only, two cycles before this die raises
+``d2d_link_up``, the link is active for one cycle and ``d2d_link_up`` falls
+again at the next edge. ``d2d_link_up`` rises again only when all of the
+following hold.
 
 - The core domain is out of reset.
 - It has been low for at least 2(L + 2) cycles (8 at L = 2), counted from
-  its fall or from the end of the core reset, whichever is later.
+  its fall or from the end of the core reset (the second ``clk`` edge at
+  which ``rst_n`` is sampled high), whichever is later.
 - The receive FIFO and receive stages are empty and no credit is pending in
   the credit return stages.
 
@@ -918,9 +947,10 @@ record is delivered, no record is delivered twice, and the records that are
 delivered keep the order of section 2.4.
 
 - Records for the other die that have left bank 0 and have not reached the
-  ``d2d_tx_*`` pins. These include flits in the crossbar input buffers for
-  output 4, flits granted to output 4 before bank 0 was left out, and flits
-  in the transmit stages.
+  ``d2d_tx_*`` pins: flits in the transmit stages, and flits that output 4
+  takes from the crossbar input buffers while the link is not active. Those
+  that still wait in the input buffers when the link is active again are
+  sent, in order.
 - Records that reach the other die's receive pins while its link is not
   active.
 - Every record inside a die whose core domain is reset (section 9.2).
@@ -1027,12 +1057,13 @@ Ports           Input delay   Output delay  Share of the period
 ``eng*``        424 ps        424 ps        45% of ``clk``
 ``d2d_*``       472 ps        472 ps        50% of ``clk``, because the PHY sits across the die
 ``apb_*``       5 ns          5 ns          50% of ``pclk``
-``scan_*``      5 ns          5 ns          50% of the shift clock, in ``shift`` only
+``scan_in*``    472 ps                      50% of ``clk``, in both modes
+``scan_out*``                 472 ps        50% of ``clk``, in both modes
 ==============  ============  ============  ===========================================
 
 ``rst_n`` and ``presetn`` are asynchronous and reach only their synchronizers.
-``scan_en`` and ``scan_mode`` are static in functional operation and are timed
-in ``shift``.
+``scan_en`` and ``scan_mode`` are held by case analysis in both sign-off modes.
+Only the flow's own constraints time ``scan_en``, over the shift period.
 
 13.2 Slice and crossbar boundary
 --------------------------------
@@ -1067,7 +1098,7 @@ budgets are listed below.
 =========  ==============================================  ============  ============
 Level      Ports                                           Input delay   Output delay
 =========  ==============================================  ============  ============
-Slice      ``eng_in_*``, ``eng_out_*``                     472 ps        472 ps
+Slice      ``eng_in_*``, ``eng_out_*``                     454 ps        454 ps
 Slice      ``xb_*``                                        613 ps        613 ps
 Slice      ``cfg_*``, ``prs_*``, ``slice_id``              472 ps        472 ps
 Crossbar   ``p*_in_*`` and ``p*_out_credit`` (inputs)      380 ps
@@ -1076,7 +1107,7 @@ Crossbar   ``p4_link_up``, ``p4_credit_init``, ``idle``    472 ps        472 ps
 Both       ``scan_*`` in ``shift``                         5 ns          5 ns
 =========  ==============================================  ============  ============
 
-The slice's ``eng_*`` budget is the top's 424 ps plus 48 ps for the top's port
+The slice's ``eng_*`` budget is the top's 424 ps plus 30 ps for the top's port
 buffer and the wire across the 8 um edge strip. ``cfg_*`` and ``prs_*`` are
 registered on both sides and are budgeted at 50%. ``slice_id`` is tied to a
 constant at the top and needs no exception. On the top's side of crossbar
