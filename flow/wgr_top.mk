@@ -50,3 +50,12 @@ wgr_top.CTS_SCRIPT         = flow/cts_top.tcl
 # The partitions fill M1 to M6 over their outlines, so the top's signals
 # cross them on M7 and keep M2 to M6 for the channels.
 wgr_top.ROUTE_ADJUSTMENTS  = M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+
+# Repair on the routed database
+# Sign-off holds the port registers to 5% of the period (47.2 ps) around the
+# mean of all registers of clk, which the gate step moves earlier after the
+# tree stage, so the port registers' own mean ends up behind it (run 25's
+# first route: 87 port registers up to 61.4 ps after it at SS with 35 ps
+# here). At 5 ps the repair takes out the last delay cell ahead of every
+# leaf net whose port registers lie more than 5 ps after their own mean.
+wgr_top.ECO_PORT_LATE_PS   = 5
