@@ -415,11 +415,11 @@ figures of section 11.
 ==============  ======  ========================  =====
 Level           Share   Worst drop                Run
 ==============  ======  ========================  =====
-``wgr_top``     2.5%    0.99% on VSS, 0.73% on    23
+``wgr_top``     2.5%    0.66% on VSS, 0.49% on    25
                         VDD
-``wgr_slice``   0.5%    0.25% on VSS, 0.17% on    23
+``wgr_slice``   0.5%    0.25% on VSS, 0.15% on    25
                         VDD
-``wgr_xbar``    0.5%    0.25% on both rails       23
+``wgr_xbar``    0.5%    0.25% on both rails       25
 ==============  ======  ========================  =====
 
 Every level is within its share. The top's figure is measured with the grid
@@ -458,10 +458,9 @@ rests on them is an estimate.
   cells.
 - The SRAM LEF views are abstracts with pins and obstructions and no layout,
   so the GDS holds the SRAMs as empty cells.
-- The SRAM power is the specification's 3 mW for each ``fakeram_256x128`` and
-  1 mW for each ``fakeram7_256x32`` at full rate (Specification, section
-  15.2), which the sign-off configuration adds to each instance. The
-  sign-off command also counts what the kit's SRAM Liberty states.
+- The SRAM power is what the kit's SRAM Liberty states, about 3 mW for each
+  ``fakeram_256x128`` and each ``fakeram7_256x32`` at 1.06 GHz (Specification,
+  section 15.2).
 
 The reported figures that these touch are listed below.
 
@@ -472,9 +471,9 @@ Timing of every path to or from an    Typical-only SRAM views at every corner, i
 SRAM, at every level                  in the slice's timing views used by the top, and in flat timing
 Static IR drop of the slice and the   SRAM current from fixed power figures, and SRAMs without layout
 top                                   in the grid
-Power of the slice and the top        The slice's 39.9 mW of run 09 holds 27.9 mW for its five SRAMs, of
-                                      which 13 mW are the specification's figures, and the top counts
-                                      each slice with that figure
+Power of the slice and the top        The slice's 26.9 mW of run 25 holds about 15 mW for its five SRAMs
+                                      from the kit's models, and the top counts each slice with that
+                                      figure
 DRC and LVS over the SRAM areas       The SRAMs are empty cells, so nothing inside their outlines is
                                       checked
 ====================================  =================================================================

@@ -1326,18 +1326,21 @@ partition.
 15.2 SRAM power
 ---------------
 
-The IR analysis takes 3 mW for each ``fakeram_256x128`` and 1 mW for each
-``fakeram7_256x32`` at full rate. A slice then draws 13 mW in its SRAMs and the
-router 52 mW. Standard-cell power comes from the activity of the sustained
-workload.
+The specification gives 3 mW for each ``fakeram_256x128`` and 1 mW for each
+``fakeram7_256x32`` at full rate, 13 mW in a slice's SRAMs. The kit's SRAM
+models give about 3 mW for each of both kinds at 1.06 GHz, which meets the
+first figure and exceeds the second, so the IR analysis takes the models'
+power and adds nothing (about 15 mW in a slice's SRAMs). Standard-cell power
+comes from the activity of the sustained workload.
 
 15.3 Partition grid
 -------------------
 
 The grids are sized from the current that each instance draws on each rail
-at full rate. The powers below are those of the sign-off runs, from the
-activity of the sustained workload with the SRAM powers of section 15.2
-added.
+at full rate. The powers below are those of the sign-off runs that sized
+them, from the activity of the sustained workload, with the specification's
+SRAM powers then added to the models' own. Run 25, without that addition,
+gives 26.9 mW for each slice and 118.6 mW for the router.
 
 ================  ========  ================  ==================
 Instance          Power     Current per rail  Source

@@ -53,6 +53,12 @@ Run     Level                          Stage       WNS       TNS      Hold   Ove
 24      ``wgr_top``, trunk trial       GR          -10.7     -38.1    5.0    0         -      -
 24      ``wgr_top``, trunk trial       sign-off    28.6      0.0      0.1    0         0      2,411 um2
 24      all, flat, trunk trial         flat        8.1       -        4.4    -         -      -
+25      ``wgr_xbar``, version 2        sign-off    29.4      0.0      5.5    0         0      18,111 cells, 2,957 um2
+25      ``wgr_slice``, version 2       sign-off    7.2       0.0      4.9    0         0      37,134 cells, 5,989 um2
+25      ``wgr_top``, APB crossing      GR          -3.3      -6.1     4.7    0         -      -
+25      ``wgr_top``, first route       sign-off    -         -        -      0         -      port skew 61.4 ps, stopped
+25      ``wgr_top``, second repair     sign-off    56.3      0.0      -0.8   0         0      14,472 cells, 2,456 um2
+25      all, flat, second repair       flat        8.1       -        -0.8   -         -      -
 ======  =============================  ==========  ========  =======  =====  ========  =====  =========================
 
 Records:
@@ -81,3 +87,4 @@ Records:
 - `22 make signoff from a fresh clone, the release run <22_release_run.rst>`_
 - `23 One uninterrupted make signoff from a fresh clone, release 1.0 <23_clean_release_run.rst>`_
 - `24 The crossbar's group buffer beside the south pair's, not kept <24_crossbar_group_beside_pair.rst>`_
+- `25 Every level rebuilt with the mended APB crossing <25_apb_crossing_run.rst>`_
