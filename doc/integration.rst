@@ -415,7 +415,7 @@ figures of section 11.
 ==============  ======  ========================  =====
 Level           Share   Worst drop                Run
 ==============  ======  ========================  =====
-``wgr_top``     2.5%    0.66% on VSS, 0.49% on    25
+``wgr_top``     2.5%    0.66% on VSS, 0.54% on    25
                         VDD
 ``wgr_slice``   0.5%    0.25% on VSS, 0.15% on    25
                         VDD

@@ -59,3 +59,9 @@ wgr_top.ROUTE_ADJUSTMENTS  = M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 # here). At 5 ps the repair takes out the last delay cell ahead of every
 # leaf net whose port registers lie more than 5 ps after their own mean.
 wgr_top.ECO_PORT_LATE_PS   = 5
+
+# At the default hold margin of 5 ps, one scan hop of the D2D FIFO came out of
+# routing 0.8 ps short of hold at FF (run 25's second repair: +0.7 ps after
+# the third round's repair, -0.8 ps on the final wires; the first repair lost
+# 4.7 ps the same way), so the top repairs hold to 10 ps.
+wgr_top.ECO_HOLD_MARGIN    = 10

@@ -16,10 +16,11 @@ the reset. The bench's new sweep (``+test=apb``) failed in 104 of its 226
 trials on the RTL before the change and passes on it.
 
 Commit 057bca1 copied the locked limits, whose slice table no longer adds
-SRAM power on top of the kit's models. No other flow input has changed
-since release 1.0 (commit 7e8a92b): the partitions' RTL, constraints and
-scripts are the same, so the slice and the crossbar were rebuilt only
-because the build folder was empty on a new machine.
+SRAM power on top of the kit's models. Apart from the two repair settings
+of the top that section 3 gives, no other flow input has changed since
+release 1.0 (commit 7e8a92b): the partitions' RTL, constraints and scripts
+are the same, so the slice and the crossbar were rebuilt only because the
+build folder was empty on a new machine.
 
 The run was started by hand in steps on a machine of 15 cores and 47 GiB,
 in /work/main with a new, empty build folder, at a fixed ``THREADS=4`` and
@@ -46,11 +47,19 @@ Time (UTC)  Step
             scan-shift-top-bad bumps-check bumps-check-bad``, ``make
             clock-pins clock-pins-bad`` and ``make xcheck xcheck-bad``
             beside it, then ``make flat-timing flat-timing-bad``
-08:05       a third repair of the top in a copy of the build (section 3.3)
+08:05       the top's third repair, ``make THREADS=4 handoff-wgr_top`` in
+            a clone of 75f6c44 with ``ECO_HOLD_MARGIN`` 10 added and a
+            copy of the build folder (section 3.3)
+08:57       its sign-off run, its release run from 09:01, ``make
+            scan-shift-top scan-shift-top-bad bumps-check bumps-check-bad``
+            and ``make clock-pins clock-pins-bad`` beside it, then ``make
+            flat-timing`` and ``make flat-timing-bad``
 ==========  ==============================================================
 
-No step was stopped or repeated. Since the steps were started by hand, this
-is not one uninterrupted ``make signoff``; section 8 says what that leaves
+Two runs were stopped by hand: the top's first sign-off run, once it had
+failed (section 3.1), and the top's release run on the second repair, once
+that repair had failed on hold. Since the steps were started by hand, this
+is not one uninterrupted ``make signoff``; section 7 says what that leaves
 open.
 
 2 Partitions
@@ -191,20 +200,55 @@ tree stage.
 3.3 Third repair: hold margin of 10 ps
 --------------------------------------
 
-Both route results lost 1.5 to 4.7 ps of hold between the third round's
-estimate and the final wires, so a margin of 5 ps leaves nothing. The top
-was repaired again from the same routed database with ``ECO_HOLD_MARGIN``
-at 10 ps, in a copy of the build folder (a clone of 75f6c44 with that one
-setting added to ``flow/wgr_top.mk``), so that the sign-off run above kept
-its files. Its first round changed 696 cells and ended at +10.2 ps hold at
-SS and +10.0 ps at FF on its estimates. That run had not ended when this
-record was written, and none of its figures is used here.
+Both routes lost 1.5 to 4.7 ps of hold between the third round's estimate
+and the final wires, so a margin of 5 ps leaves nothing. The top was
+repaired again from the same routed database with ``ECO_HOLD_MARGIN`` at
+10 ps, in a clone of 75f6c44 with that one setting added to
+``flow/wgr_top.mk`` and a copy of the build folder, so that the sign-off
+run above kept its files. The commit that holds this record carries the
+setting.
 
+The rounds changed 696, 311 and 312 cells, swapped 228, 65 and 158 clock
+cells behind late gates to LVT (gated mean 548.6, 535.4 and 530.0 ps),
+repaired 199, 86 and 80 hold misses, and each ended at +10.0 ps hold or
+more on its estimates. The port step took out 35, 14 and 20 delay cells;
+in the third round the port registers' own mean fell from 524.6 to
+509.0 ps (flow figures). The final database read +54.5 ps setup and
++9.1 ps hold at SS, +8.6 ps at FF, with 15,059 cells.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 68 s
+   PASS  clocks       16 of 16 items passed, 423 s
+   PASS  ir           2 of 2 items passed, 661 s
+   PASS  lvs          7 of 7 items passed, 921 s
+   PASS  mutants      2 of 2 items passed, 1178 s
+   PASS  drc          3 of 3 items passed, 2506 s
+   PASS  levels       2 of 2 items passed, 0 s
+   figures: ... cell_area_um2=2498.8 wire_length_um=3.0634e+05 power_mw=118.63 period_ns=0.943 setup_slack_ns=0.047062 hold_slack_ns=0.008623 timed_endpoints=18866 ...
+   SIGNOFF PASS wgr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Setup is +47.1 ps at SS, from ``d2d_rx_flit[72]`` to its pin register,
+whose clock the port step advanced; hold +9.1 ps at SS, +9.3 ps at TT and
++8.6 ps at FF, on scan hops of the D2D FIFO. The port skew is 28.8 ps at
+SS and 22.5 ps at FF (limit 47.15 ps), the clock-pin slew 51.1 ps at TT
+(limit 60 ps), and the IR drop at the bumps, with the partitions' power
+counted, 0.54% on VDD and 0.66% on VSS. The mutant check caught 29 of 30
+(the one left, ``in_valid`` stuck at 1 in the crossbar's input write
+enable, was proved equivalent in the second repair's run, and this time
+its proof did not end) and 20 of 20. The lock check is not applicable in
+the clone, which does not lie beside the locked limits; it passed in
+every run in /work/main. The levels check read the partitions' runs of
+section 2, copied into the clone's build folder.
+
+Placed cells: top 15,059, crossbar 18,111, slice 37,134; 181,706 in all
+with the slice four times. The clock pins are those of the second repair
+(141.1 to 172.7 ps, 31.7 ps apart); the trunk is the tree stage's.
 
 4 The project's own checks
 ==========================
 
-Every project check beside the sign-off runs passed on this run's
+Every project check beside the sign-off runs passed on the third repair's
 databases, and each deliberate fault failed as it must:
 
 .. code-block:: text
@@ -220,58 +264,69 @@ databases, and each deliberate fault failed as it must:
    bumps: signoff/wgr_top_power.toml matches build/flow/wgr_top/3_4_pdn.odb
    bumps: no M9 straps on VDD                                      (deliberate fault)
 
-``make clock-pins-bad`` failed as it must. ``make flat-timing-bad`` did not
-run, since ``make`` stopped at the failure of ``make flat-timing`` below.
+``make clock-pins-bad`` failed as it must on both repairs. The four-state
+check ran on the RTL in /work/main. The second repair's top passed the same
+scan and bump checks.
 
 5 Flat timing
 =============
 
-``make flat-timing`` read the three sign-off runs (the second repair at
-the top) and failed on the top's hold miss alone:
+``make flat-timing`` read the three sign-off runs (the third repair at the
+top) and passed:
 
 .. code-block:: text
 
    Worst slack (ps)
      mode   corner     setup      hold  runtime
-     func   SS           8.1       2.7    168 s
-     shift  SS         638.7       2.7    164 s
-     func   FF         241.3      -0.8    167 s
-     shift  FF         744.2      -0.8    165 s
-   FLAT TIMING FAIL hold -0.8 ps (func FF); hold -0.8 ps (shift FF)
+     func   SS           8.1       7.7    206 s
+     shift  SS         638.7       7.7    201 s
+     func   FF         242.0       4.9    214 s
+     shift  FF         744.1       4.9    192 s
+   FLAT TIMING PASS setup 8.1 ps, hold 4.9 ps, func shift at SS FF
 
-Setup is +8.1 ps at SS as in run 23. Hold inside each block is the same
-flat as alone: slice 7.7 ps at SS and 4.9 ps at FF, crossbar 21.3 and
-5.5 ps.
+Setup +8.1 ps at SS ends inside a slice, as in run 23; hold is the slice's
+own at FF (+4.9 ps), and hold inside each block is the same flat as alone.
+The check's deliberate fault failed as it must (``FLAT TIMING FAIL ...
+143 driven nets without parasitics, by driver: u_slice2 37345, wgr_top
+209, u_xbar 135``). The second repair's flat timing had failed on its top hold miss
+(-0.8 ps at FF).
 
 6 Release runs
 ==============
 
-``signoff run signoff/LEVEL.toml --release -j 2`` ran on the crossbar from
-05:57 and on the slice after it, each once its own run had recorded its
-figures, and passed, the lock and record checks included:
+``signoff run signoff/LEVEL.toml --release`` ran on each level once its
+own run had recorded its figures, and passed:
 
 .. code-block:: text
 
    SIGNOFF PASS wgr_xbar: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS wgr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wgr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The top's release run, started beside its second sign-off run, was stopped
-once that run had failed on hold.
+The partitions' release runs (``-j 2``, in /work/main) passed the lock and
+record checks; the top's (``-j 6``, in the clone, 09:01 to 09:57, beside its
+sign-off run) passed the record check against the figures that run wrote,
+and its lock check was not applicable there. The top's release run on its second repair was stopped once
+that repair had failed on hold.
 
 7 What the run is and is not
 ============================
 
 Run 25 rebuilt every level from an empty build folder with the mended APB
-crossing, in steps started by hand. The slice and the crossbar pass
-sign-off and its release bars against budget version 2, figures recorded.
-The top's second repair passes every check but one hold endpoint (0.8 ps
-at FF), which also fails flat timing; both stand in ``signoff/pending``.
-The top's first route and first sign-off run led to commit 75f6c44, and
-the third repair (section 3.3) had not ended when this was written.
-Not run on this commit: the top's release bars, ``make
-flat-timing-bad``, and one uninterrupted ``make signoff``.
+crossing, in steps started by hand, and every level passes the sign-off
+command against budget version 2, figures recorded: the crossbar
+(+29.4 / +5.5 ps) and the slice (+7.2 / +4.9 ps) in /work/main, the top
+(+47.1 / +8.6 ps) on its third repair. Flat timing passes (+8.1 / +4.9
+ps), and every project check and deliberate fault behaves as it must. The
+top's first route failed on port skew and led to commit 75f6c44; its
+second repair failed on one hold endpoint and led to the hold margin of
+the commit that holds this record. Not run: one uninterrupted ``make
+signoff`` of that commit from a fresh clone. The top's third repair ran in
+a clone whose only difference from that commit is the setting's comment.
 
-Open, as before: the top's clock-pin targets (31.7 ps routed against
-10 ps), the routed cell count, the gate step's ratchet (its three rounds
-again swapped 228, 33 and 94 clock cells), and the flow's one non-repeating
-step (section 2).
+Open: the top's clock-pin targets (31.7 ps routed against 10 ps), the
+routed cell count, and two steps of the repair stage that measure against a
+reference they move themselves: the gate step's LVT swaps (228, 65 and 158
+clock cells in the third repair) and, at 5 ps, the port step, which took
+out 20 more delay cells in the third round as the port registers' mean
+fell. The flow's mirroring step still does not repeat (section 2).

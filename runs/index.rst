@@ -59,6 +59,8 @@ Run     Level                          Stage       WNS       TNS      Hold   Ove
 25      ``wgr_top``, first route       sign-off    -         -        -      0         -      port skew 61.4 ps, stopped
 25      ``wgr_top``, second repair     sign-off    56.3      0.0      -0.8   0         0      14,472 cells, 2,456 um2
 25      all, flat, second repair       flat        8.1       -        -0.8   -         -      -
+25      ``wgr_top``, third repair      sign-off    47.1      0.0      8.6    0         0      15,059 cells, 2,499 um2
+25      all, flat, third repair        flat        8.1       -        4.9    -         -      -
 ======  =============================  ==========  ========  =======  =====  ========  =====  =========================
 
 Records:

@@ -15,20 +15,20 @@ wgr_slice,timed_endpoints,30312
 wgr_slice,wire_length_um,383926
 wgr_top,bench_credit_loop_cycles,5
 wgr_top,bench_port_rate_pct,100
-wgr_top,cell_area_um2,2456.35
+wgr_top,cell_area_um2,2498.82
 wgr_top,core_area_um2,134369
 wgr_top,die_area_um2,135979
 wgr_top,excepted_endpoints,436
 wgr_top,exceptions,14
-wgr_top,hold_slack_ns,-0.000788
+wgr_top,hold_slack_ns,0.008623
 wgr_top,max_delays_ns,0.943
 wgr_top,multicycles,19
 wgr_top,period_ns,0.943
-wgr_top,power_mw,118.641
-wgr_top,setup_slack_ns,0.05633
+wgr_top,power_mw,118.629
+wgr_top,setup_slack_ns,0.047062
 wgr_top,synth_cells,6224
 wgr_top,timed_endpoints,18866
-wgr_top,wire_length_um,306095
+wgr_top,wire_length_um,306337
 wgr_xbar,bench_credit_loop_cycles,5
 wgr_xbar,bench_port_rate_pct,100
 wgr_xbar,cell_area_um2,2956.55

@@ -11,7 +11,7 @@ four 256-flit SRAM banks toward the crossbar.
 
 ![Floorplan of the routed top of run 25: the slice in four placements around the crossbar, the SRAMs, the top's cells by module and the clock trunk](doc/images/wgr_top_floorplan.png)
 
-The floorplan of the routed top of run 25 (its second repair), drawn by `scripts/layout_picture.py`
+The floorplan of the routed top of run 25, drawn by `scripts/layout_picture.py`
 (`make picture`) from the final databases of the top, the slice and the
 crossbar. One slice database is placed four times (u_slice0 R0, u_slice1 MY,
 u_slice2 MX, u_slice3 R180) around the crossbar, and the black corner mark
@@ -26,29 +26,29 @@ every level rebuilt from an empty build folder after the APB crossing was
 mended (commit bc061fb: no access that overlaps a core reset is performed
 after it; specification 5.1, interface 7.11, design review S7), with the
 locked limits that no longer add SRAM power to the kit's models (commit
-057bca1). The crossbar (setup +29.4 ps, hold +5.5 ps) and the slice
-(+7.2 ps, +4.9 ps) give `SIGNOFF PASS` against budget version 2, figures
-recorded, and `signoff run --release` passed on both. **The top is not
-signed off at this commit**: its sign-off run passes every check but
-slack, where one scan hop of the D2D FIFO misses hold by 0.8 ps at FF
-(0.2 ps at TT), and flat timing fails on the same endpoint (setup +8.1 ps
-at SS); both stand in `signoff/pending`. The top's first route had failed
-on port skew (61.4 ps against 47.15 ps), which commit 75f6c44 mends in the
-repair rounds (setup +56.3 ps, port skew 27.5 ps after it). A repair with a
-10 ps hold margin was running from the same routed database when this
-commit was made (runs/25, section 3.3). Run 25 was started in steps by
-hand, not as one uninterrupted `make signoff`.
+057bca1). Every level passes the sign-off command against budget version 2,
+figures recorded: `SIGNOFF PASS` for the crossbar (setup +29.4 ps, hold
++5.5 ps), the slice (+7.2 ps, +4.9 ps) and the top (+47.1 ps, +8.6 ps at
+FF), and `signoff run --release` gave `SIGNOFF PASS` on every level. Flat
+timing of the whole router, with the slice in its four placements, meets
+setup and hold in `func` and `shift` at SS and FF (setup +8.1 ps, hold
++4.9 ps). Run 25 was started in steps by hand, not as one uninterrupted
+`make signoff`, and the top was repaired three times on one routed
+database: its first repair failed sign-off on port skew (61.4 ps against
+47.15 ps), which commit 75f6c44 mends, and its second on one hold endpoint
+(-0.8 ps at FF), which the hold margin of 10 ps in `flow/wgr_top.mk`
+mends; the third ran in a clone of 75f6c44 with that setting.
 
 Release 1.0 (commit 7e8a92b, run 23, one uninterrupted `make signoff` of
-a fresh clone, `SIGNOFF PASS` at every level and flat timing passed) is the
-last signed-off design; its RTL lacks the crossing fix. The flow does not
-repeat exactly: run 25's crossbar repeats run 22's, not run 23's (runs/23,
-section 2), so each figure below names its run. Two targets are not met and
-stay in `signoff/pending` as well: the routed cell count (181,119 against
-about 105,000) and the top's clock pins, 31.7 ps apart on routed wires
-against a 10 ps target (run 24 tried a third trunk arrangement and was not
-kept, [runs/24](runs/24_crossbar_group_beside_pair.rst)). The RTL was
-frozen at commit f43741c; three changes since have a reason of record: the
+a fresh clone) is the earlier signed-off design; its RTL lacks the crossing
+fix. The flow does not repeat exactly: run 25's crossbar repeats run 22's,
+not run 23's (runs/23, section 2), so each figure below names its run. Two
+targets are not met and stay in `signoff/pending`: the routed cell count
+(181,706 against about 105,000) and the top's clock pins, 31.7 ps apart on
+routed wires against a 10 ps target (run 24 tried a third trunk
+arrangement and was not kept,
+[runs/24](runs/24_crossbar_group_beside_pair.rst)). The RTL was frozen at
+commit f43741c; three changes since have a reason of record: the
 registered in-flight read-back (commit 6740b7d, run 09), the slice's
 `xb_rx` capture register on enable flops in place of a clock gate (commit
 f07df16, runs 15 and 17), and the APB crossing (commit bc061fb, run 25).
@@ -60,15 +60,15 @@ The table below gives the state of each part of the hand-off.
 | Part | State |
 |---|---|
 | RTL, all levels at full size | Frozen at f43741c (24 modules); three changes since, each with its reason (6740b7d, f07df16, bc061fb) |
-| Testbench, twelve runs, and the crossbar's own testbench, nine runs | All pass; top-level mutants 30 of 30 (two more proved equivalent) and 20 of 20 in run 25's sign-off run of the top (run 23: 30 of 30 and 20 of 20), slice 29 of 30 and 18 of 20, crossbar 30 of 30 and 20 of 20 with its own testbench (`tb/wgr_xbar_tb.sv`; 26 of 30 and 17 of 20 with the top-level testbench alone, as a release counts them), the survivors argued in section 4 of [doc/design_review.rst](doc/design_review.rst) and what the crossbar testbench leaves open in section 5; 100% of lines and branches, measured in CI |
+| Testbench, twelve runs, and the crossbar's own testbench, nine runs | All pass; top-level mutants 29 of 30 and 20 of 20 in the top's final sign-off run of run 25 (the one left was proved equivalent in its run before, 30 of 30 there; run 23: 30 of 30 and 20 of 20), slice 29 of 30 and 18 of 20, crossbar 30 of 30 and 20 of 20 with its own testbench (`tb/wgr_xbar_tb.sv`; 26 of 30 and 17 of 20 with the top-level testbench alone, as a release counts them), the survivors argued in section 4 of [doc/design_review.rst](doc/design_review.rst) and what the crossbar testbench leaves open in section 5; 100% of lines and branches, measured in CI |
 | Murphi models (`make model`) | Both pass at their smallest colliding sizes; the replaced rules fail as expected ([doc/models.rst](doc/models.rst)) |
 | Four-state reset check | Passes on the RTL (Icarus); fails on its deliberate fault |
-| Scan shift | Passes through every chain of each placed partition and of the assembled top (nine chains, 4,597 shift cycles, Icarus, on the netlists; run 25, second repair); each fails on its deliberate fault |
+| Scan shift | Passes through every chain of each placed partition and of the assembled top (nine chains, 4,597 shift cycles, Icarus, on the netlists; run 25); each fails on its deliberate fault |
 | Clock tree, routing, repair on the routed database, GDS, hand-off views | Every level with no router violation (run 25); the repair stage (`flow/eco.tcl`) with late port registers and delay-cell edges on the top, the clock nets with a non-default rule held out of its route, three rounds, a buffer for each hold miss on a path that its repair left unchanged, and a late port register's delay cell bypassed by odb (commit cec5036, the cause of run 22's stop); views (LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS) and the stand-alone SDC by `make handoff-LEVEL` |
-| Full `signoff run`, func and shift | Budget version 2, run 25, figures recorded: crossbar PASS (setup +29.4 ps, hold +5.5 ps), slice PASS (+7.2 ps, +4.9 ps), `--release` PASS on both; top FAIL on slack alone (setup +56.3 ps, hold -0.8 ps at FF on one scan hop; clocks, drc, lvs, IR 0.66%, mutants and levels passed) ([runs/25](runs/25_apb_crossing_run.rst)). Run 23 (release 1.0) passed every level: crossbar +14.4 / +5.1 ps, slice +7.2 / +4.9 ps, top +37.3 / +2.2 ps. Version 1: crossbar and slice PASS (run 18), top FAIL (run 20) |
-| Flat timing (`make flat-timing`) | Run 25, four slice placements, func and shift, SS and FF: FAIL on the top's hold miss alone (-0.8 ps at FF), setup +8.1 ps; every block's hold flat equals its own sign-off's. Run 23: PASS, setup +8.1 ps, hold +2.2 ps, every slice port meets version 2 in every placement (engine ports +41.4 ps setup, +28.0 ps hold at worst). Run 20 against version 1 failed on hold only (-2.8 ps) ([doc/budget_slack.rst](doc/budget_slack.rst)) |
+| Full `signoff run`, func and shift | Budget version 2, run 25, figures recorded: crossbar PASS (setup +29.4 ps, hold +5.5 ps), slice PASS (+7.2 ps, +4.9 ps), top PASS (+47.1 ps, +8.6 ps at FF, port skew 28.8 ps, IR 0.66%, levels passed on the partitions' own runs); `--release` PASS at every level ([runs/25](runs/25_apb_crossing_run.rst)). Run 23 (release 1.0) passed every level too: crossbar +14.4 / +5.1 ps, slice +7.2 / +4.9 ps, top +37.3 / +2.2 ps. Version 1: crossbar and slice PASS (run 18), top FAIL (run 20) |
+| Flat timing (`make flat-timing`) | Run 25, four slice placements, func and shift, SS and FF: PASS, setup +8.1 ps, hold +4.9 ps; every block's hold flat equals its own sign-off's. Run 23: PASS, setup +8.1 ps, hold +2.2 ps, every slice port meets version 2 in every placement (engine ports +41.4 ps setup, +28.0 ps hold at worst). Run 20 against version 1 failed on hold only (-2.8 ps) ([doc/budget_slack.rst](doc/budget_slack.rst)) |
 | Budget version 2 | Derived once from run 20's flat timing (`make budgets-v2`, both input tables in `runs/`), in use since commit 77d71e5 ([doc/constraint_set.rst](doc/constraint_set.rst), section 6.11), and closed at every level and flat in runs 22 and 23; both versions' slack at every slice port by placement in [doc/budget_slack.rst](doc/budget_slack.rst) (`make budget-table`, runs 20 and 23) |
-| CI (`.ci/run`) | 19 of 19 steps pass on a fresh clone of commit 5924be8 (the mended RTL, testbench and documents) with an empty HOME, in 19 min 15 s on 15 cores beside run 25's partition routes; f92f916 took 15 min 02 s on an idle machine. `.ci/run` installs pytest for the `python3` that PATH gives (pip, else the distribution's package, else the system Python put first on PATH) |
+| CI (`.ci/run`) | 19 of 19 steps pass on a fresh clone of commit 00928df with an empty HOME, in 24 min 29 s on 15 cores beside run 25's top repair (5924be8: 19 min 15 s beside the partition routes; f92f916: 15 min 02 s on an idle machine). `.ci/run` installs pytest for the `python3` that PATH gives (pip, else the distribution's package, else the system Python put first on PATH) |
 
 ## Targets and results
 
@@ -77,20 +77,20 @@ bench on the RTL of the commit that holds this README.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, sign-off slack (setup at SS, hold at every corner) | >= 0 | budget version 2, run 25: crossbar +29.4 / +5.5 ps, slice +7.2 / +4.9 ps, top +56.3 / -0.8 ps (hold at FF on one scan hop of the D2D FIFO, not met); run 23: crossbar +14.4 / +5.1 ps, slice +7.2 / +4.9 ps, top +37.3 / +2.2 ps; version 1: crossbar +25.5 / +6.4 ps and slice +3.8 / +4.7 ps (run 18), top hold -2.8 ps at FF (run 20) | [runs/25](runs/25_apb_crossing_run.rst), [runs/23](runs/23_clean_release_run.rst), [runs/18](runs/18_capture_enable_run.rst), [runs/20](runs/20_top_trunk_held.rst) |
-| Core clock, flat across the hierarchy | >= 0 | run 25: setup +8.1 ps at SS, hold -0.8 ps at FF on the top's scan hop (not met); run 23: setup +8.1 ps, hold +2.2 ps at FF, engine ports +41.4 ps setup and +28.0 ps hold at worst | [runs/25](runs/25_apb_crossing_run.rst), [doc/budget_slack.rst](doc/budget_slack.rst) |
+| Core clock, sign-off slack (setup at SS, hold at every corner) | >= 0 | budget version 2, run 25: crossbar +29.4 / +5.5 ps, slice +7.2 / +4.9 ps, top +47.1 / +8.6 ps; run 23: crossbar +14.4 / +5.1 ps, slice +7.2 / +4.9 ps, top +37.3 / +2.2 ps; version 1: crossbar +25.5 / +6.4 ps and slice +3.8 / +4.7 ps (run 18), top hold -2.8 ps at FF (run 20) | [runs/25](runs/25_apb_crossing_run.rst), [runs/23](runs/23_clean_release_run.rst), [runs/18](runs/18_capture_enable_run.rst), [runs/20](runs/20_top_trunk_held.rst) |
+| Core clock, flat across the hierarchy | >= 0 | run 25: setup +8.1 ps at SS, hold +7.7 ps at SS and +4.9 ps at FF; run 23: setup +8.1 ps, hold +2.2 ps at FF, engine ports +41.4 ps setup and +28.0 ps hold at worst | [runs/25](runs/25_apb_crossing_run.rst), [doc/budget_slack.rst](doc/budget_slack.rst) |
 | Top clock, port to partition pin and spread | 150 ps, 10 ps | run 25: 141.1 to 172.7 ps routed, spread 31.7 ps (`make clock-pins`); 140.7 to 159.0 ps and 18.3 ps at the tree stage; run 23: 139.5 to 162.5 ps and 23.0 ps routed; neither target met. Run 24's arrangement, not kept: 155.9 to 168.3 ps, 12.4 ps routed | run 25, [runs/24](runs/24_crossbar_group_beside_pair.rst), specification 8.2 |
 | Sustained rate, lowest of ten port rates | 100% | 100% | bench `+test=workload`, `FIGURE port_rate_pct` |
 | Crossbar credit loop | <= 5 cycles | 5 cycles | bench `+test=workload`, `FIGURE credit_loop_cycles` |
 | Cells, synthesized | 105,000 | 126,950 (4 x 27,476 + 10,823 + 6,223) | synthesis of runs 12 to 14 |
-| Cells, as routed | about 105,000 | 181,119 (4 x 37,134 + 18,111 + 14,472, the sign-off command's placed cells); synthesis and the scan swap gave 127,787 | run 25; breakdown by kind of runs 18 and 20 in specification 14.6 (`make cell-breakdown`) |
+| Cells, as routed | about 105,000 | 181,706 (4 x 37,134 + 18,111 + 15,059, the sign-off command's placed cells); synthesis and the scan swap gave 127,787 | run 25; breakdown by kind of runs 18 and 20 in specification 14.6 (`make cell-breakdown`) |
 | SRAMs | 20 | 20 | netlists |
 | Slice utilization, outline | 54%, 2:1 | 203.04 x 101.52 um (held from run 08), 58.0% after placement | [runs/12](runs/12_slice_fixes.rst) |
 | Crossbar utilization, outline | 52%, square | 69.12 x 69.12 um, derived at 52%, 56.3% after placement repair | [runs/04](runs/04_placement.rst) |
 | Top outline, channels | channels <= 12 um | 434.16 x 313.20 um, 12 um channels, 8 um edge strips | [runs/14](runs/14_top_assembly.rst) |
 | SLVT share per level | <= 35% | 0% at every level (RVT and LVT only) | final databases |
-| Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.25% on VDD and 0.25% on VSS, slice 0.15% and 0.25%, top 0.49% and 0.66% at the bumps with the partitions' power counted (run 25; run 23, with the slice's SRAM power counted twice: slice 0.17% and 0.25%, top 0.73% and 0.99%) | drop maps in `doc/images/` (run 25) |
-| Sign-off at every level | SIGNOFF PASS | run 25: crossbar and slice PASS, `--release` PASS on both; top FAIL on one hold endpoint (not met); run 23 (release 1.0): every level PASS from one uninterrupted `make signoff` | [runs/25](runs/25_apb_crossing_run.rst), [runs/23](runs/23_clean_release_run.rst) |
+| Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.25% on VDD and 0.25% on VSS, slice 0.15% and 0.25%, top 0.54% and 0.66% at the bumps with the partitions' power counted (run 25; run 23, with the slice's SRAM power counted twice: slice 0.17% and 0.25%, top 0.73% and 0.99%) | drop maps in `doc/images/` (run 25) |
+| Sign-off at every level | SIGNOFF PASS | run 25: crossbar, slice and top PASS against budget version 2, figures recorded, `--release` PASS at every level; run 23 (release 1.0): every level PASS from one uninterrupted `make signoff` | [runs/25](runs/25_apb_crossing_run.rst), [runs/23](runs/23_clean_release_run.rst) |
 
 Each reset is tested alone by the bench, in mid-traffic and with an access
 in the first cycle after it ends: the core reset `rst_n` in
