@@ -68,7 +68,7 @@ The table below gives the state of each part of the hand-off.
 | Full `signoff run`, func and shift | Budget version 2, run 25, figures recorded: crossbar PASS (setup +29.4 ps, hold +5.5 ps), slice PASS (+7.2 ps, +4.9 ps), top PASS (+47.1 ps, +8.6 ps at FF, port skew 28.8 ps, IR 0.66%, levels passed on the partitions' own runs); `--release` PASS at every level ([runs/25](runs/25_apb_crossing_run.rst)). Run 23 (release 1.0) passed every level too: crossbar +14.4 / +5.1 ps, slice +7.2 / +4.9 ps, top +37.3 / +2.2 ps. Version 1: crossbar and slice PASS (run 18), top FAIL (run 20) |
 | Flat timing (`make flat-timing`) | Run 25, four slice placements, func and shift, SS and FF: PASS, setup +8.1 ps, hold +4.9 ps; every block's hold flat equals its own sign-off's. Run 23: PASS, setup +8.1 ps, hold +2.2 ps, every slice port meets version 2 in every placement (engine ports +41.4 ps setup, +28.0 ps hold at worst). Run 20 against version 1 failed on hold only (-2.8 ps) ([doc/budget_slack.rst](doc/budget_slack.rst)) |
 | Budget version 2 | Derived once from run 20's flat timing (`make budgets-v2`, both input tables in `runs/`), in use since commit 77d71e5 ([doc/constraint_set.rst](doc/constraint_set.rst), section 6.11), and closed at every level and flat in runs 22 and 23; both versions' slack at every slice port by placement in [doc/budget_slack.rst](doc/budget_slack.rst) (`make budget-table`, runs 20 and 23) |
-| CI (`.ci/run`) | 19 of 19 steps pass on a fresh clone of commit 00928df with an empty HOME, in 24 min 29 s on 15 cores beside run 25's top repair (5924be8: 19 min 15 s beside the partition routes; f92f916: 15 min 02 s on an idle machine). `.ci/run` installs pytest for the `python3` that PATH gives (pip, else the distribution's package, else the system Python put first on PATH) |
+| CI (`.ci/run`) | 19 of 19 steps pass on a fresh clone of commit fe4a4d7 with an empty HOME, in 16 min 37 s on an idle machine of 15 cores (00928df: 24 min 29 s beside run 25's top repair; 5924be8: 19 min 15 s beside its partition routes). `.ci/run` installs pytest for the `python3` that PATH gives (pip, else the distribution's package, else the system Python put first on PATH) |
 
 ## Targets and results
 
