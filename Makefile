@@ -8,7 +8,8 @@ THREADS ?= 4
 
 .PHONY: all ci test model signoff clean xcheck xcheck-bad designs scan-shift-bad scan-shift-top \
         bumps bumps-check bumps-check-bad drop-maps \
-        scan-shift-top-bad picture pictures flat-timing flat-timing-bad clock-pins clock-pins-bad
+        scan-shift-top-bad picture pictures flat-timing flat-timing-bad clock-pins clock-pins-bad \
+        apb-crossing apb-crossing-bad
 
 all: ci
 
@@ -86,6 +87,7 @@ signoff-scan-top: handoff-wgr_top handoff-wgr_slice handoff-wgr_xbar
 
 signoff-own:
 	$(MAKE) xcheck xcheck-bad || echo "make xcheck xcheck-bad" >> $(SIGNOFF_FAILED)
+	$(MAKE) apb-crossing apb-crossing-bad || echo "make apb-crossing apb-crossing-bad" >> $(SIGNOFF_FAILED)
 
 # ----------------------------------------------------------------------------
 # Supply bumps of the top
@@ -129,6 +131,23 @@ xcheck:
 # Must fail: a control register without its reset
 xcheck-bad:
 	python3 scripts/xcheck.py --out build/xcheck_bad --patch tests/cases/xcheck_down_count_no_reset.patch; \
+	test $$? -eq 1
+
+# ----------------------------------------------------------------------------
+# APB crossing with skewed synchronizers
+# ----------------------------------------------------------------------------
+# The APB test runs with a synchronizer model whose input delay is random per
+# change, so that the request and its echo can cross on different clk edges.
+APB_CROSSING_SEEDS ?= 8
+APB_CROSSING_JOBS  ?= 6
+
+apb-crossing:
+	python3 scripts/apb_crossing.py --out build/apb_crossing --seeds $(APB_CROSSING_SEEDS) --jobs $(APB_CROSSING_JOBS)
+
+# Must fail: core_active rises after one low sample of the echo
+apb-crossing-bad:
+	python3 scripts/apb_crossing.py --out build/apb_crossing_bad --seeds $(APB_CROSSING_SEEDS) --jobs $(APB_CROSSING_JOBS) \
+	  --patch tests/cases/regs_echo_one_edge.patch; \
 	test $$? -eq 1
 
 # ----------------------------------------------------------------------------

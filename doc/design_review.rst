@@ -203,14 +203,20 @@ and the test or run that covers it.  Testbench runs are named ``+test=NAME``.
        before the front end has seen it inactive; the front end then raises
        the request on its two-edge-old view, the core performs the write, and
        the front end ends the access with ``apb_pslverr``. THRESHOLD0 reads the
-       new value after the reset.
+       new value after the reset. The same write is performed when the front
+       end raises the request on the ``pclk`` edge at which its echo of
+       ``core_active`` falls and the core's synchronizers take the echo's fall
+       one ``clk`` edge before the request's rise.
      - The core raises ``core_active`` after a reset only once the front end's
-       echo of it has been low, and the front end refuses or ends every
-       transfer during which it has seen ``core_active`` low, from its setup
-       phase on (Specification, section 5.1).
+       echo of it has been low at two ``clk`` edges in a row and the request
+       is low, and the front end refuses or ends every transfer during which
+       it has seen ``core_active`` low, from its setup phase on
+       (Specification, section 5.1).
      - ``+test=apb`` (writes to THRESHOLD0 and CTRL across core resets of 3
        and 4 cycles at every twelfth of a ``pclk`` period, at 10 and 20 ns,
-       and pairs of resets a few cycles apart)
+       and pairs of resets a few cycles apart); ``make apb-crossing`` (the
+       same writes with synchronizers that take a change one ``clk`` edge
+       apart at random)
    * - M1
      - serious
      - With link_up held low only until the receive side drains, a die that

@@ -337,11 +337,17 @@ handshake over two-flop synchronizers.
 The core domain tells the front end whether it is active through
 ``core_active``, which the front end synchronizes and sends back as an echo.
 After its own reset the core domain raises ``core_active`` only once it has
-seen both the echo and the request low. A core reset, however short,
-therefore holds ``core_active`` low until the front end has seen it low, and a
-request raised before the reset is never served after it. The synchronizer of
-``core_active`` in the front end is not reset by ``presetn``, so the echo and
-the front end's view stay true through an APB reset.
+seen the echo low at two ``clk`` edges in a row and the request low at the
+second. A core reset, however short, therefore holds ``core_active`` low until
+the front end has seen it low, and a request raised before the reset is never
+served after it. The front end can raise a request on the ``pclk`` edge at
+which the echo falls, and the two synchronizers can deliver those two changes
+one ``clk`` edge apart in either order. The front end raises no request while
+its view of ``core_active`` is low, so by the second ``clk`` edge at which the
+echo is seen low, the request synchronizer shows every request raised before
+the echo fell. The synchronizer of ``core_active`` in the front end is not
+reset by ``presetn``, so the echo and the front end's view stay true through an
+APB reset.
 
 The front end refuses an access, with ``apb_pslverr`` after one wait state, if
 it has seen ``core_active`` low at any edge since the access's setup phase. It
@@ -774,7 +780,7 @@ address, data, direction   pclk to clk       Held in registers while the request
 acknowledge                clk to pclk       ``wgr_sync``, reset value 1
 read data, error           clk to pclk       Held in registers while the acknowledge is high
 core active                clk to pclk       ``wgr_sync``, not reset
-core active echo           pclk to clk       ``wgr_sync``, reset value 1
+core active echo           pclk to clk       ``wgr_sync``, reset value 1, taken as low after two edges
 ``rst_n``                  pin to clk        ``wgr_reset_sync``
 ``presetn``                pin to pclk       ``wgr_reset_sync``
 =========================  ================  ============================================================

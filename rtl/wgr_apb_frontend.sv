@@ -87,6 +87,9 @@ module wgr_apb_frontend (
     .sync_out (core_active_sync)
   );
 
+  // A request can rise on the edge at which the echo falls. The core takes
+  // the echo as low only at the second clk edge that sees it low, by which
+  // time its own synchronizer shows that request.
   assign core_active_echo = core_active_sync;
 
   // Core seen inactive during this transfer

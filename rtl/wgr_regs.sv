@@ -59,6 +59,7 @@ module wgr_regs
   logic                      rst_q_n;
   logic                      req_sync;
   logic                      echo_sync;
+  logic                      echo_low_q;
   logic                      start;
   logic                      busy;
   logic                      abandoned;
@@ -91,9 +92,15 @@ module wgr_regs
 
   // Request and echo synchronizers
   // Both come out of reset at 1. core_active then rises only once the front
-  // end's echo of it and the request have been seen low after the reset, so
-  // the front end sees every core reset, however short, and no request
-  // raised before it is served after it.
+  // end's echo of it has been seen low at two clk edges in a row and the
+  // request is low at the second, so the front end sees every core reset,
+  // however short, and no request raised before it is served after it.
+  // The front end can raise the request on the pclk edge at which the echo
+  // falls, and the two synchronizers can deliver those changes one clk edge
+  // apart in either order. Once the front end's view of core_active is low
+  // it raises no request, so the request is settled from that edge on, and
+  // one clk edge after the echo's fall is seen, the request synchronizer
+  // shows it.
   wgr_sync #(
     .RESET_VALUE (1'b1)
   ) u_req_sync (
@@ -113,10 +120,18 @@ module wgr_regs
   );
 
   always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      echo_low_q <= 1'b0;
+    end else begin
+      echo_low_q <= !echo_sync;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_active <= 1'b0;
     end else begin
-      core_active <= core_active || (!echo_sync && !req_sync);
+      core_active <= core_active || (!echo_sync && echo_low_q && !req_sync);
     end
   end
 

@@ -76,6 +76,10 @@ LANES = [
         ("xcheck_bad_input", "make xcheck-bad", exit_zero, []),
     ],
     [
+        ("apb_crossing", "make apb-crossing APB_CROSSING_JOBS=3", exit_zero, []),
+        ("apb_crossing_bad_input", "make apb-crossing-bad APB_CROSSING_JOBS=3", exit_zero, []),
+    ],
+    [
         ("synth_wgr_xbar", "make synth-wgr_xbar", exit_zero, ["libraries"]),
         ("early_wgr_xbar",
          "signoff run signoff/wgr_xbar.toml --early build/flow/wgr_xbar/1_synth.v "

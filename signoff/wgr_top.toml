@@ -59,7 +59,7 @@ reason = "the registers are 32-bit words, so the byte offset within a word is ig
 [[crossing]]
 scheme = "synchroniser"
 from   = ["apb_req", "apb_ack", "core_active", "core_active_echo"]
-reason = "request and acknowledge of the four-phase APB handshake, the core's active flag, on which the front end refuses and ends accesses, and the front end's echo of it, which the core waits for after its reset; each through a two-flop synchroniser"
+reason = "request and acknowledge of the four-phase APB handshake, the core's active flag, on which the front end refuses and ends accesses, and the front end's echo of it, which the core waits for after its reset; each through a two-flop synchroniser. The core combines the request and the echo only once the echo has been low at two clk edges in a row: the front end raises no request while its view of core_active is low, so the request is settled from the pclk edge at which the echo falls, and two synchronisers deliver changes made on one edge at most one clk edge apart"
 
 [[crossing]]
 scheme = "reset"
