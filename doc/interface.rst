@@ -798,8 +798,9 @@ Each reset can meet an APB access as below.
      - Ends with ``apb_pslverr`` without effect, unless the core domain
        acknowledged it before the reset. It is never performed after the
        reset, because the core domain becomes active again only once the
-       front end has seen ``core_active`` low, and the front end refuses or
-       ends every transfer during which it has seen ``core_active`` low
+       front end has seen ``core_active`` low and every request raised before
+       then has reached the core domain, and the front end refuses or ends
+       every transfer during which it has seen ``core_active`` low
        (Specification, section 5.1).
    * - Access in the first cycles after ``rst_n`` rises
      - Ends with ``apb_pslverr`` without effect if the front end has seen the

@@ -61,6 +61,11 @@ Run     Level                          Stage       WNS       TNS      Hold   Ove
 25      all, flat, second repair       flat        8.1       -        -0.8   -         -      -
 25      ``wgr_top``, third repair      sign-off    47.1      0.0      8.6    0         0      15,059 cells, 2,499 um2
 25      all, flat, third repair        flat        8.1       -        4.9    -         -      -
+26      ``wgr_xbar``, version 2        sign-off    14.4      0.0      5.1    0         0      18,074 cells, 2,954 um2
+26      ``wgr_slice``, version 2       sign-off    7.2       0.0      4.9    0         0      37,134 cells, 5,989 um2
+26      ``wgr_top``, crossing order    GR          -51.3     -328.0   4.7    0         -      stale reference register
+26      ``wgr_top``, crossing order    sign-off    25.0      0.0      3.6    0         0      15,477 cells, 2,527 um2
+26      all, flat                      flat        -14.6     -        3.5    -         -      ``cfg_req_valid[3]`` to ``u_slice3``
 ======  =============================  ==========  ========  =======  =====  ========  =====  =========================
 
 Records:
@@ -90,3 +95,4 @@ Records:
 - `23 One uninterrupted make signoff from a fresh clone, release 1.0 <23_clean_release_run.rst>`_
 - `24 The crossbar's group buffer beside the south pair's, not kept <24_crossbar_group_beside_pair.rst>`_
 - `25 Every level rebuilt with the mended APB crossing <25_apb_crossing_run.rst>`_
+- `26 One make signoff from a fresh clone, crossing order mended <26_crossing_order_run.rst>`_

@@ -9,9 +9,9 @@ record to its home engine by a 256-entry node map, or keeps it local when the
 home engine's queues are above a programmed threshold, and queues it in one of
 four 256-flit SRAM banks toward the crossbar.
 
-![Floorplan of the routed top of run 25: the slice in four placements around the crossbar, the SRAMs, the top's cells by module and the clock trunk](doc/images/wgr_top_floorplan.png)
+![Floorplan of the routed top of run 26: the slice in four placements around the crossbar, the SRAMs, the top's cells by module and the clock trunk](doc/images/wgr_top_floorplan.png)
 
-The floorplan of the routed top of run 25, drawn by `scripts/layout_picture.py`
+The floorplan of the routed top of run 26, drawn by `scripts/layout_picture.py`
 (`make picture`) from the final databases of the top, the slice and the
 crossbar. One slice database is placed four times (u_slice0 R0, u_slice1 MY,
 u_slice2 MX, u_slice3 R180) around the crossbar, and the black corner mark
@@ -21,37 +21,37 @@ cells are coloured by module, and the red line is the clock trunk from the
 `clk` port to the five partition clock pins. Routed pictures of each level
 and drop maps of the grid are in `doc/images/`.
 
-The design as it stands is run 25's ([runs/25](runs/25_apb_crossing_run.rst)):
-every level rebuilt from an empty build folder after the APB crossing was
-mended (commit bc061fb: no access that overlaps a core reset is performed
-after it; specification 5.1, interface 7.11, design review S7), with the
-locked limits that no longer add SRAM power to the kit's models (commit
-057bca1). Every level passes the sign-off command against budget version 2,
-figures recorded: `SIGNOFF PASS` for the crossbar (setup +29.4 ps, hold
-+5.5 ps), the slice (+7.2 ps, +4.9 ps) and the top (+47.1 ps, +8.6 ps at
-FF), and `signoff run --release` gave `SIGNOFF PASS` on every level. Flat
-timing of the whole router, with the slice in its four placements, meets
-setup and hold in `func` and `shift` at SS and FF (setup +8.1 ps, hold
-+4.9 ps). Run 25 was started in steps by hand, not as one uninterrupted
-`make signoff`, and the top was repaired three times on one routed
-database: its first repair failed sign-off on port skew (61.4 ps against
-47.15 ps), which commit 75f6c44 mends, and its second on one hold endpoint
-(-0.8 ps at FF), which the hold margin of 10 ps in `flow/wgr_top.mk`
-mends; the third ran in a clone of 75f6c44 with that setting.
+The design as it stands is run 26's ([runs/26](runs/26_crossing_order_run.rst)):
+one uninterrupted `make signoff` of commit 3de9fa9 from a fresh clone with an
+empty build folder. That commit holds the APB crossing as built (commits
+bc061fb and 3de9fa9: no access that overlaps a core reset is performed after
+it, whatever the order in which the core's synchronizers take the request
+and the echo of `core_active`; specification 5.1, interface 7.11, design
+review S7). Every level passes the sign-off command against budget version 2,
+figures recorded: `SIGNOFF PASS` for the crossbar (setup +14.4 ps, hold
++5.1 ps), the slice (+7.2 ps, +4.9 ps) and the top (+25.0 ps, +3.6 ps at
+FF). Flat timing of the whole router fails: setup misses by 14.6 ps at SS
+on four paths from the top's `cfg_req_valid[3]` into `u_slice3`, which the
+top's sign-off, timed against the slice's Liberty view, passes by 53.8 ps;
+hold passes flat (+3.5 ps). `make signoff` therefore ended with its flat
+timing step failed, and the design is not signed off by the requirements'
+measure. `signoff run --release` was not run on run 26.
 
 Release 1.0 (commit 7e8a92b, run 23, one uninterrupted `make signoff` of
-a fresh clone) is the earlier signed-off design; its RTL lacks the crossing
-fix. The flow does not repeat exactly: run 25's crossbar repeats run 22's,
-not run 23's (runs/23, section 2), so each figure below names its run. Two
-targets are not met and stay in `signoff/pending`: the routed cell count
-(181,706 against about 105,000) and the top's clock pins, 31.7 ps apart on
-routed wires against a 10 ps target (run 24 tried a third trunk
-arrangement and was not kept,
-[runs/24](runs/24_crossbar_group_beside_pair.rst)). The RTL was frozen at
-commit f43741c; three changes since have a reason of record: the
-registered in-flight read-back (commit 6740b7d, run 09), the slice's
-`xb_rx` capture register on enable flops in place of a clock gate (commit
-f07df16, runs 15 and 17), and the APB crossing (commit bc061fb, run 25).
+a fresh clone) is the last design that passed every step; its RTL lacks
+both crossing fixes. Run 25 (commit fe4a4d7) passed every level and flat
+timing, but was run in steps and its top repaired in a clone. The flow does
+not repeat exactly: run 26's crossbar repeats run 23's, run 25's repeated
+run 22's (runs/23, section 2), so each figure below names its run. Three
+items stay in `signoff/pending`: flat timing, the routed cell count
+(182,087 against about 105,000) and the top's clock pins, 38.8 ps apart on
+routed wires against a 10 ps target; runs/26, sections 5 and 6, gives the
+cause of each and the best figure reached. The RTL was frozen at commit
+f43741c; four changes since have a reason of record: the registered
+in-flight read-back (commit 6740b7d, run 09), the slice's `xb_rx` capture
+register on enable flops in place of a clock gate (commit f07df16, runs 15
+and 17), and the APB crossing (commits bc061fb, run 25, and 3de9fa9, run
+26). No ECO script or metal patch belongs to an earlier layout.
 
 ## Status
 
@@ -59,16 +59,16 @@ The table below gives the state of each part of the hand-off.
 
 | Part | State |
 |---|---|
-| RTL, all levels at full size | Frozen at f43741c (24 modules); three changes since, each with its reason (6740b7d, f07df16, bc061fb) |
-| Testbench, twelve runs, and the crossbar's own testbench, nine runs | All pass; top-level mutants 29 of 30 and 20 of 20 in the top's final sign-off run of run 25 (the one left was proved equivalent in its run before, 30 of 30 there; run 23: 30 of 30 and 20 of 20), slice 29 of 30 and 18 of 20, crossbar 30 of 30 and 20 of 20 with its own testbench (`tb/wgr_xbar_tb.sv`; 26 of 30 and 17 of 20 with the top-level testbench alone, as a release counts them), the survivors argued in section 4 of [doc/design_review.rst](doc/design_review.rst) and what the crossbar testbench leaves open in section 5; 100% of lines and branches, measured in CI |
+| RTL, all levels at full size | Frozen at f43741c (24 modules); four changes since, each with its reason (6740b7d, f07df16, bc061fb, 3de9fa9) |
+| Testbench, twelve runs, and the crossbar's own testbench, nine runs | All pass; top-level mutants 29 of 30 and 20 of 20 in the top's sign-off run of run 26, as in run 25's last (the one left, the crossbar's `in_valid` stuck at 1 in its input write enable, was proved equivalent in run 25's second repair, whose proof ended; run 23: 30 of 30 and 20 of 20); `make apb-crossing` passes over eight seeds with skewed synchronizers and fails 8 of 8 on its deliberate fault, slice 29 of 30 and 18 of 20, crossbar 30 of 30 and 20 of 20 with its own testbench (`tb/wgr_xbar_tb.sv`; 26 of 30 and 17 of 20 with the top-level testbench alone, as a release counts them), the survivors argued in section 4 of [doc/design_review.rst](doc/design_review.rst) and what the crossbar testbench leaves open in section 5; 100% of lines and branches, measured in CI |
 | Murphi models (`make model`) | Both pass at their smallest colliding sizes; the replaced rules fail as expected ([doc/models.rst](doc/models.rst)) |
 | Four-state reset check | Passes on the RTL (Icarus); fails on its deliberate fault |
-| Scan shift | Passes through every chain of each placed partition and of the assembled top (nine chains, 4,597 shift cycles, Icarus, on the netlists; run 25); each fails on its deliberate fault |
-| Clock tree, routing, repair on the routed database, GDS, hand-off views | Every level with no router violation (run 25); the repair stage (`flow/eco.tcl`) with late port registers and delay-cell edges on the top, the clock nets with a non-default rule held out of its route, three rounds, a buffer for each hold miss on a path that its repair left unchanged, and a late port register's delay cell bypassed by odb (commit cec5036, the cause of run 22's stop); views (LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS) and the stand-alone SDC by `make handoff-LEVEL` |
-| Full `signoff run`, func and shift | Budget version 2, run 25, figures recorded: crossbar PASS (setup +29.4 ps, hold +5.5 ps), slice PASS (+7.2 ps, +4.9 ps), top PASS (+47.1 ps, +8.6 ps at FF, port skew 28.8 ps, IR 0.66%, levels passed on the partitions' own runs); `--release` PASS at every level ([runs/25](runs/25_apb_crossing_run.rst)). Run 23 (release 1.0) passed every level too: crossbar +14.4 / +5.1 ps, slice +7.2 / +4.9 ps, top +37.3 / +2.2 ps. Version 1: crossbar and slice PASS (run 18), top FAIL (run 20) |
-| Flat timing (`make flat-timing`) | Run 25, four slice placements, func and shift, SS and FF: PASS, setup +8.1 ps, hold +4.9 ps; every block's hold flat equals its own sign-off's. Run 23: PASS, setup +8.1 ps, hold +2.2 ps, every slice port meets version 2 in every placement (engine ports +41.4 ps setup, +28.0 ps hold at worst). Run 20 against version 1 failed on hold only (-2.8 ps) ([doc/budget_slack.rst](doc/budget_slack.rst)) |
+| Scan shift | Passes through every chain of each placed partition and of the assembled top (nine chains, 4,597 shift cycles, Icarus, on the netlists; run 26); each fails on its deliberate fault |
+| Clock tree, routing, repair on the routed database, GDS, hand-off views | Every level with no router violation (run 26); the repair stage (`flow/eco.tcl`) with late port registers and delay-cell edges on the top, the clock nets with a non-default rule held out of its route, three rounds, a buffer for each hold miss on a path that its repair left unchanged, and a late port register's delay cell bypassed by odb (commit cec5036, the cause of run 22's stop); views (LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS) and the stand-alone SDC by `make handoff-LEVEL` |
+| Full `signoff run`, func and shift | Budget version 2, run 26 (one `make signoff` of commit 3de9fa9), figures recorded: crossbar PASS (setup +14.4 ps, hold +5.1 ps), slice PASS (+7.2 ps, +4.9 ps), top PASS (+25.0 ps, +3.6 ps at FF, port skew 28.8 ps, clock slew 40.4 ps, IR 0.51% VDD and 0.66% VSS, levels passed on the partitions' own runs); `--release` not run ([runs/26](runs/26_crossing_order_run.rst)). Run 25 passed every level and `--release` (top +47.1 / +8.6 ps). Run 23 (release 1.0) passed every level too: crossbar +14.4 / +5.1 ps, slice +7.2 / +4.9 ps, top +37.3 / +2.2 ps. Version 1: crossbar and slice PASS (run 18), top FAIL (run 20) |
+| Flat timing (`make flat-timing`) | Run 26, four slice placements, func and shift, SS and FF: FAIL, setup -14.6 ps at SS on four paths from the top's `cfg_req_valid[3]` into `u_slice3` (the top's sign-off against the slice's view gives +53.8 ps there), hold +3.5 ps; every block's hold flat equals its own sign-off's ([runs/26](runs/26_crossing_order_run.rst), section 5). Run 25: PASS, setup +8.1 ps, hold +4.9 ps. Run 23: PASS, setup +8.1 ps, hold +2.2 ps, every slice port meets version 2 in every placement (engine ports +41.4 ps setup, +28.0 ps hold at worst). Run 20 against version 1 failed on hold only (-2.8 ps) ([doc/budget_slack.rst](doc/budget_slack.rst)) |
 | Budget version 2 | Derived once from run 20's flat timing (`make budgets-v2`, both input tables in `runs/`), in use since commit 77d71e5 ([doc/constraint_set.rst](doc/constraint_set.rst), section 6.11), and closed at every level and flat in runs 22 and 23; both versions' slack at every slice port by placement in [doc/budget_slack.rst](doc/budget_slack.rst) (`make budget-table`, runs 20 and 23) |
-| CI (`.ci/run`) | 19 of 19 steps pass on a fresh clone of commit fe4a4d7 with an empty HOME, in 16 min 37 s on an idle machine of 15 cores (00928df: 24 min 29 s beside run 25's top repair; 5924be8: 19 min 15 s beside its partition routes). `.ci/run` installs pytest for the `python3` that PATH gives (pip, else the distribution's package, else the system Python put first on PATH) |
+| CI (`.ci/run`) | 21 of 21 steps pass on a fresh clone of commit 3de9fa9 with an empty HOME, in 18 min 13 s beside run 26's top sign-off (fe4a4d7: 19 of 19 in 16 min 37 s on an idle machine of 15 cores). `.ci/run` installs pytest for the `python3` that PATH gives (pip, else the distribution's package, else the system Python put first on PATH) |
 
 ## Targets and results
 
@@ -77,20 +77,20 @@ bench on the RTL of the commit that holds this README.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, sign-off slack (setup at SS, hold at every corner) | >= 0 | budget version 2, run 25: crossbar +29.4 / +5.5 ps, slice +7.2 / +4.9 ps, top +47.1 / +8.6 ps; run 23: crossbar +14.4 / +5.1 ps, slice +7.2 / +4.9 ps, top +37.3 / +2.2 ps; version 1: crossbar +25.5 / +6.4 ps and slice +3.8 / +4.7 ps (run 18), top hold -2.8 ps at FF (run 20) | [runs/25](runs/25_apb_crossing_run.rst), [runs/23](runs/23_clean_release_run.rst), [runs/18](runs/18_capture_enable_run.rst), [runs/20](runs/20_top_trunk_held.rst) |
-| Core clock, flat across the hierarchy | >= 0 | run 25: setup +8.1 ps at SS, hold +7.7 ps at SS and +4.9 ps at FF; run 23: setup +8.1 ps, hold +2.2 ps at FF, engine ports +41.4 ps setup and +28.0 ps hold at worst | [runs/25](runs/25_apb_crossing_run.rst), [doc/budget_slack.rst](doc/budget_slack.rst) |
-| Top clock, port to partition pin and spread | 150 ps, 10 ps | run 25: 141.1 to 172.7 ps routed, spread 31.7 ps (`make clock-pins`); 140.7 to 159.0 ps and 18.3 ps at the tree stage; run 23: 139.5 to 162.5 ps and 23.0 ps routed; neither target met. Run 24's arrangement, not kept: 155.9 to 168.3 ps, 12.4 ps routed | run 25, [runs/24](runs/24_crossbar_group_beside_pair.rst), specification 8.2 |
+| Core clock, sign-off slack (setup at SS, hold at every corner) | >= 0 | budget version 2, run 26: crossbar +14.4 / +5.1 ps, slice +7.2 / +4.9 ps, top +25.0 / +3.6 ps; run 25: crossbar +29.4 / +5.5 ps, slice +7.2 / +4.9 ps, top +47.1 / +8.6 ps; run 23: crossbar +14.4 / +5.1 ps, slice +7.2 / +4.9 ps, top +37.3 / +2.2 ps; version 1: crossbar +25.5 / +6.4 ps and slice +3.8 / +4.7 ps (run 18), top hold -2.8 ps at FF (run 20) | [runs/26](runs/26_crossing_order_run.rst), [runs/25](runs/25_apb_crossing_run.rst), [runs/23](runs/23_clean_release_run.rst), [runs/18](runs/18_capture_enable_run.rst), [runs/20](runs/20_top_trunk_held.rst) |
+| Core clock, flat across the hierarchy | >= 0 | run 26: not met, setup -14.6 ps at SS (four paths from the top's `cfg_req_valid[3]` into `u_slice3`), hold +7.7 ps at SS and +3.5 ps at FF; run 25: setup +8.1 ps at SS, hold +4.9 ps at FF; run 23: setup +8.1 ps, hold +2.2 ps at FF, engine ports +41.4 ps setup and +28.0 ps hold at worst | [runs/26](runs/26_crossing_order_run.rst), [runs/25](runs/25_apb_crossing_run.rst), [doc/budget_slack.rst](doc/budget_slack.rst) |
+| Top clock, port to partition pin and spread | 150 ps, 10 ps | run 26: 141.0 to 179.8 ps routed, spread 38.8 ps (`make clock-pins`); 140.8 to 159.1 ps and 18.3 ps at the tree stage; run 25: 31.7 ps and run 23: 23.0 ps routed; neither target met. A trial with the register tree on a centre buffer of its own: 16.8 ps at global route, 20.9 ps routed but every pin about 30 ps later (runs/26, section 6.1). Run 24's arrangement, not kept: 155.9 to 168.3 ps, 12.4 ps routed | [runs/26](runs/26_crossing_order_run.rst), [runs/24](runs/24_crossbar_group_beside_pair.rst), specification 8.2 |
 | Sustained rate, lowest of ten port rates | 100% | 100% | bench `+test=workload`, `FIGURE port_rate_pct` |
 | Crossbar credit loop | <= 5 cycles | 5 cycles | bench `+test=workload`, `FIGURE credit_loop_cycles` |
 | Cells, synthesized | 105,000 | 126,950 (4 x 27,476 + 10,823 + 6,223) | synthesis of runs 12 to 14 |
-| Cells, as routed | about 105,000 | 181,706 (4 x 37,134 + 18,111 + 15,059, the sign-off command's placed cells); synthesis and the scan swap gave 127,787 | run 25; breakdown by kind of runs 18 and 20 in specification 14.6 (`make cell-breakdown`) |
+| Cells, as routed | about 105,000 | 182,087 (4 x 37,134 + 18,074 + 15,477, the sign-off command's placed cells; run 25: 181,706, run 23: 180,156); synthesis and the scan swap gave 127,805; the top's hold buffers make the difference (runs/26, section 6.2) | run 26; breakdown by kind of runs 18 and 20 in specification 14.6 (`make cell-breakdown`) |
 | SRAMs | 20 | 20 | netlists |
 | Slice utilization, outline | 54%, 2:1 | 203.04 x 101.52 um (held from run 08), 58.0% after placement | [runs/12](runs/12_slice_fixes.rst) |
 | Crossbar utilization, outline | 52%, square | 69.12 x 69.12 um, derived at 52%, 56.3% after placement repair | [runs/04](runs/04_placement.rst) |
 | Top outline, channels | channels <= 12 um | 434.16 x 313.20 um, 12 um channels, 8 um edge strips | [runs/14](runs/14_top_assembly.rst) |
 | SLVT share per level | <= 35% | 0% at every level (RVT and LVT only) | final databases |
-| Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.25% on VDD and 0.25% on VSS, slice 0.15% and 0.25%, top 0.54% and 0.66% at the bumps with the partitions' power counted (run 25; run 23, with the slice's SRAM power counted twice: slice 0.17% and 0.25%, top 0.73% and 0.99%) | drop maps in `doc/images/` (run 25) |
-| Sign-off at every level | SIGNOFF PASS | run 25: crossbar, slice and top PASS against budget version 2, figures recorded, `--release` PASS at every level; run 23 (release 1.0): every level PASS from one uninterrupted `make signoff` | [runs/25](runs/25_apb_crossing_run.rst), [runs/23](runs/23_clean_release_run.rst) |
+| Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.25% on VDD and 0.25% on VSS, slice 0.15% and 0.25%, top 0.51% and 0.66% at the bumps with the partitions' power counted (run 26; run 25: top 0.54% and 0.66%; run 23, with the slice's SRAM power counted twice: slice 0.17% and 0.25%, top 0.73% and 0.99%) | drop maps in `doc/images/` (run 26) |
+| Sign-off at every level | SIGNOFF PASS | run 26: crossbar, slice and top PASS against budget version 2 from one uninterrupted `make signoff`, figures recorded, which failed on its flat timing step; run 25: every level PASS, `--release` PASS, in steps; run 23 (release 1.0): every level PASS from one uninterrupted `make signoff` | [runs/26](runs/26_crossing_order_run.rst), [runs/25](runs/25_apb_crossing_run.rst), [runs/23](runs/23_clean_release_run.rst) |
 
 Each reset is tested alone by the bench, in mid-traffic and with an access
 in the first cycle after it ends: the core reset `rst_n` in
@@ -99,7 +99,12 @@ the other die (`d2d_peer_up` low) in `+test=link`. `+test=apb` also writes
 THRESHOLD0 and CTRL across core resets of 3 and 4 cycles at every twelfth
 of a `pclk` period, at 10 and 20 ns, across pairs of resets a few cycles
 apart and across a reset with `pclk` stopped (226 writes), and fails on the
-RTL before commit bc061fb. What each run checks is
+RTL before commit bc061fb. `make apb-crossing` runs the same test with a
+simulation-only synchronizer model (`tb/models/wgr_sync_skew.sv`) that
+delays each change of a synchronizer's input by a random 0 to 300 ps, so
+that two synchronizers take changes made on one edge one `clk` edge apart
+in either order, over eight seeds; it fails on the RTL before commit
+3de9fa9 (`make apb-crossing-bad`, 8 of 8 seeds). What each run checks is
 listed in section 3 of [doc/design_review.rst](doc/design_review.rst).
 
 ## Use
@@ -111,6 +116,7 @@ The test command that `.ci/run` calls is
 It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
 on the top (whose bench covers every module, so coverage is measured there)
 and `--only lock,design,bench` on each partition, the four-state reset check,
+the APB crossing test with skewed synchronizers,
 the slice flow through placement with the floorplan and scan-shift checks,
 and `signoff run --early` on every level. Each project check also runs once
 on its deliberate fault and must fail there. Other targets:
@@ -125,6 +131,7 @@ on its deliberate fault and must fail there. Other targets:
 | `make bumps`, `make bumps-check`, `make bumps-check-bad` | Bump feed points of the top's IR check (`signoff/wgr_top_power.toml`), written from its grid |
 | `make model` | Murphi models of the credit and link protocol and of the bank pipeline (needs the Debian package rumur) |
 | `make xcheck`, `make xcheck-bad` | Four-state reset check in Icarus, and its deliberate fault |
+| `make apb-crossing`, `make apb-crossing-bad` | The APB test over eight seeds with synchronizers that take a change up to 300 ps late at random (Verilator), and its deliberate fault (the core takes the echo as low after one edge) |
 | `make handoff-sdc-wgr_slice` (and `wgr_xbar`, `wgr_top`), `make handoff-sdc-bad` | Stand-alone func and shift SDC of a level with budgets and reference pins resolved, read back as an integrator would, and its deliberate fault |
 | `make budgets-v2 FLAT=... PORTS=... RUN=...`, `make budgets-v2-bad` | Budget version 2 derived once from a named flat-timing run (run 20's tables are in `runs/`), and its deliberate fault |
 | `make budget-table`, `make budget-table-bad` | Slack at every slice port by placement and budget version ([doc/budget_slack.rst](doc/budget_slack.rst)) |
