@@ -32,11 +32,17 @@ set_timing_derate -early $derate_early -net_delay
 set_timing_derate -late  $derate_late  -net_delay
 
 # Drivers and loads
-set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+# Timing views are written without drivers: write_timing_model would count
+# the clock ports' drivers into every arc, and flow/view_checks.tcl sets the
+# input slew at which it measures each setup and hold arc.
+if {![info exists writing_views]} {
+  set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+}
 set_load $port_load [all_outputs]
 
-# The partitions' timing views give their pins no transition limit, so the
-# kit's 320 ps is set for the nets between partitions.
+# The partitions' timing views limit their inputs to the slew at which
+# their setup arcs were measured (80 ps, scan controls aside), and the
+# kit's 320 ps is set for every other net.
 set_max_transition 320 [current_design]
 
 set core_outside [at_mean_arrival clk]

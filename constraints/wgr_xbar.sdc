@@ -29,13 +29,12 @@ set_timing_derate -early $derate_early -net_delay
 set_timing_derate -late  $derate_late  -net_delay
 
 # Drivers and loads
-# Timing views are written without a driver on the clock port, because
-# write_timing_model would count its delay into every arc.
-set driven_inputs [all_inputs]
-if {[info exists writing_views]} {
-  set driven_inputs [delete_from_list [all_inputs] [get_ports clk]]
+# Timing views are written without drivers: write_timing_model would count
+# the clock port's driver into every arc, and flow/view_checks.tcl sets the
+# input slew at which it measures each setup and hold arc.
+if {![info exists writing_views]} {
+  set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
 }
-set_driving_cell -lib_cell $port_driver -pin Y $driven_inputs
 set_load $port_load [all_outputs]
 
 set outside [at_mean_arrival clk]

@@ -45,8 +45,19 @@ flow's own record of the flow-mode constraints and is not meant for
 integration.
 
 The timing models are written by OpenSTA's ``write_timing_model`` from the
-routed database with its SPEF. They give each clock pin its earliest and
-latest internal arrival as clock-tree-path arcs. ``VDD`` and ``VSS`` appear
+routed database with its SPEF, one corner a session. They give each clock
+pin its earliest and latest internal arrival as clock-tree-path arcs.
+``write_timing_model`` sets the constraints' derates aside while it builds
+the model, so its setup and hold arcs would carry nominal delays, and its
+setup arcs hold only at the session's input slew. ``flow/view_checks.tcl``
+therefore measures every input's setup and hold arcs again in the same
+session, with the derates of Specification section 8.1 (5% late on the data
+path and 5% early on the clock path for setup, the reverse for hold): the
+setup arcs at an input slew of 80 ps, the hold arcs at 10 ps. Each input
+then carries ``max_transition : 80``, so that a driver at the top cannot
+make the partition's path behind the pin slower than its setup arc says.
+``scan_en`` and ``scan_mode``, held constant in functional operation, carry
+no limit of their own; their setup arcs are measured at the top's 320 ps. ``VDD`` and ``VSS`` appear
 in them as input pins of no capacitance, without ``pg_pin`` groups, so a tool
 that checks supply pins must take them from the LEF. The supply pins of the
 partitions are their M6 straps, and those of ``wgr_top`` its M9 straps.

@@ -135,7 +135,7 @@ $(FLOW_DIR)/%/5_5_eco.odb: $(FLOW_DIR)/%/5_5_eco.stamp
 
 # Final database, netlist and parasitics
 $(FLOW_DIR)/%/6_final.stamp: $(FLOW_DIR)/%/5_5_eco.odb FORCE
-	$(call stamp,$*,$(FLOW_DIR)/$*/5_5_eco.odb flow/finish.tcl $(call timing_files,$*),$(FINISH_SETTINGS))
+	$(call stamp,$*,$(FLOW_DIR)/$*/5_5_eco.odb flow/finish.tcl flow/view_checks.tcl $(call timing_files,$*),$(FINISH_SETTINGS))
 
 $(FLOW_DIR)/%/6_final.odb: $(FLOW_DIR)/%/6_final.stamp
 	$(call run,$*,6_final,env FINISH_STEP=final $(OPENROAD) flow/finish.tcl)

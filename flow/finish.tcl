@@ -8,10 +8,17 @@ set step     $::env(FINISH_STEP)
 set vt_tags  {RVT R LVT L SLVT SL}
 set view_dir $level_dir/views
 
-# The constraints leave the clock port undriven for the views, because
-# write_timing_model counts that driver into every arc.
+# The constraints leave the ports undriven for the views, because
+# write_timing_model counts the clock port's driver into every arc.
+# view_checks.tcl measures the setup arcs again at the highest slew that the
+# view then allows at an input pin, and the hold arcs at the lowest slew
+# that the top gives one.
 if {$step eq "views"} {
   set writing_views 1
+  source flow/view_checks.tcl
+  set view_setup_slew 80
+  set view_hold_slew  10
+  set view_free_slew  320
 }
 set ::clock_tree_built 1
 
@@ -188,6 +195,8 @@ if {$step eq "views"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$::env(TOP).lef
   }
   write_timing_model -library_name $::env(TOP)_$corner $view_dir/$::env(TOP)_$corner.lib
+  write_view_checks $view_dir/$::env(TOP)_$corner.lib $view_setup_slew $view_hold_slew \
+    {scan_en scan_mode} $view_free_slew
 
   # Mean flop clock arrival
   # The timing model gives only the earliest and latest arrival inside the

@@ -176,7 +176,7 @@ $(FLOW_DIR)/%/4_5_timing.odb: $(FLOW_DIR)/%/4_5_timing.stamp
 # Abstract views of a placed partition for the top, named after the level
 # because OpenDB takes a LEF file's name as its library's
 $(FLOW_DIR)/%/5_abstract.stamp: $(FLOW_DIR)/%/4_5_timing.odb FORCE
-	$(call stamp,$*,$(FLOW_DIR)/$*/4_5_timing.odb flow/abstract.tcl $(call timing_files,$*),$(LIBRARY_SETTINGS))
+	$(call stamp,$*,$(FLOW_DIR)/$*/4_5_timing.odb flow/abstract.tcl flow/view_checks.tcl $(call timing_files,$*),$(LIBRARY_SETTINGS))
 
 define abstract_rules
 $(FLOW_DIR)/$(1)/$(1).lef: $(FLOW_DIR)/$(1)/5_abstract.stamp
