@@ -180,6 +180,18 @@ paths about 50 s, and block hold with the slice ports about 100 s.
 7 Status
 ========
 
+The top's own sign-off times each partition against its Liberty view, and
+this check against the partition's netlist and parasitics, so the two
+differ by what the view leaves out. Until commit 41de2cb the views carried
+``write_timing_model``'s nominal setup and hold arcs, without the
+constraints' derates and at one input slew; on run 26's databases the
+top's timing against them was 14 to 73 ps more optimistic than this check
+at every partition input, and run 26's top passed its sign-off while this
+check missed by 14.6 ps. The views are now written with derated arcs and
+an input transition limit (Integration, section 1.1); on the same
+databases the two then agreed within 29 ps, the view's side pessimistic by
+6.8 ps at the median (runs/27, section 2).
+
 The check was first run on development inputs (a top netlist from the placed
 top and placement parasitics), whose figures are not a record. Its first run
 on the routed levels (run 10) read the sign-off runs of the top, the slice

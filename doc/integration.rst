@@ -482,7 +482,7 @@ Timing of every path to or from an    Typical-only SRAM views at every corner, i
 SRAM, at every level                  in the slice's timing views used by the top, and in flat timing
 Static IR drop of the slice and the   SRAM current from fixed power figures, and SRAMs without layout
 top                                   in the grid
-Power of the slice and the top        The slice's 26.9 mW of run 26 holds about 15 mW for its five SRAMs
+Power of the slice and the top        The slice's 26.9 mW of run 27 holds about 15 mW for its five SRAMs
                                       from the kit's models, and the top counts each slice with that
                                       figure
 DRC and LVS over the SRAM areas       The SRAMs are empty cells, so nothing inside their outlines is

@@ -1345,8 +1345,8 @@ comes from the activity of the sustained workload.
 The grids are sized from the current that each instance draws on each rail
 at full rate. The powers below are those of the sign-off runs that sized
 them, from the activity of the sustained workload, with the specification's
-SRAM powers then added to the models' own. Run 26, without that addition,
-gives 26.9 mW for each slice and 118.8 mW for the router.
+SRAM powers then added to the models' own. Run 27, without that addition,
+gives 26.9 mW for each slice and 119.5 mW for the router.
 
 ================  ========  ================  ==================
 Instance          Power     Current per rail  Source

@@ -66,6 +66,11 @@ Run     Level                          Stage       WNS       TNS      Hold   Ove
 26      ``wgr_top``, crossing order    GR          -51.3     -328.0   4.7    0         -      stale reference register
 26      ``wgr_top``, crossing order    sign-off    25.0      0.0      3.6    0         0      15,477 cells, 2,527 um2
 26      all, flat                      flat        -14.6     -        3.5    -         -      ``cfg_req_valid[3]`` to ``u_slice3``
+27      ``wgr_xbar``, version 2        sign-off    29.4      0.0      5.5    0         0      18,111 cells, 2,957 um2
+27      ``wgr_slice``, version 2       sign-off    7.2       0.0      4.9    0         0      37,134 cells, 5,989 um2
+27      ``wgr_top``, derated views     GR          -188.2    -18109   3.9    0         -      ``d2d_tx_flit[99]`` port
+27      ``wgr_top``, derated views     sign-off    -35.1     -248.6   7.1    0         0      18,107 cells, 2,762 um2
+27      all, flat                      flat        5.0       -        -17.0  -         -      ``d2d_rx_flit`` inputs, hold
 ======  =============================  ==========  ========  =======  =====  ========  =====  =========================
 
 Records:
@@ -96,3 +101,4 @@ Records:
 - `24 The crossbar's group buffer beside the south pair's, not kept <24_crossbar_group_beside_pair.rst>`_
 - `25 Every level rebuilt with the mended APB crossing <25_apb_crossing_run.rst>`_
 - `26 One make signoff from a fresh clone, crossing order mended <26_crossing_order_run.rst>`_
+- `27 One make signoff with derated partition views <27_derated_views_run.rst>`_

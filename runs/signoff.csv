@@ -15,31 +15,31 @@ wgr_slice,timed_endpoints,30312
 wgr_slice,wire_length_um,383926
 wgr_top,bench_credit_loop_cycles,5
 wgr_top,bench_port_rate_pct,100
-wgr_top,cell_area_um2,2527.01
+wgr_top,cell_area_um2,2762.09
 wgr_top,core_area_um2,134369
 wgr_top,die_area_um2,135979
 wgr_top,excepted_endpoints,436
 wgr_top,exceptions,14
-wgr_top,hold_slack_ns,0.003627
+wgr_top,hold_slack_ns,0.007093
 wgr_top,max_delays_ns,0.943
 wgr_top,multicycles,19
 wgr_top,period_ns,0.943
-wgr_top,power_mw,118.827
-wgr_top,setup_slack_ns,0.024962
+wgr_top,power_mw,119.464
+wgr_top,setup_slack_ns,-0.035147
 wgr_top,synth_cells,6242
 wgr_top,timed_endpoints,18870
-wgr_top,wire_length_um,306188
+wgr_top,wire_length_um,307591
 wgr_xbar,bench_credit_loop_cycles,5
 wgr_xbar,bench_port_rate_pct,100
-wgr_xbar,cell_area_um2,2953.84
+wgr_xbar,cell_area_um2,2956.55
 wgr_xbar,core_area_um2,4483.64
 wgr_xbar,die_area_um2,4777.57
 wgr_xbar,excepted_endpoints,0
 wgr_xbar,exceptions,4
-wgr_xbar,hold_slack_ns,0.005106
+wgr_xbar,hold_slack_ns,0.005476
 wgr_xbar,period_ns,0.943
-wgr_xbar,power_mw,6.36968
-wgr_xbar,setup_slack_ns,0.014362
+wgr_xbar,power_mw,6.35882
+wgr_xbar,setup_slack_ns,0.029357
 wgr_xbar,synth_cells,10823
 wgr_xbar,timed_endpoints,18362
-wgr_xbar,wire_length_um,153516
+wgr_xbar,wire_length_um,152992

@@ -9,9 +9,9 @@ record to its home engine by a 256-entry node map, or keeps it local when the
 home engine's queues are above a programmed threshold, and queues it in one of
 four 256-flit SRAM banks toward the crossbar.
 
-![Floorplan of the routed top of run 26: the slice in four placements around the crossbar, the SRAMs, the top's cells by module and the clock trunk](doc/images/wgr_top_floorplan.png)
+![Floorplan of the routed top of run 27: the slice in four placements around the crossbar, the SRAMs, the top's cells by module and the clock trunk](doc/images/wgr_top_floorplan.png)
 
-The floorplan of the routed top of run 26, drawn by `scripts/layout_picture.py`
+The floorplan of the routed top of run 27, drawn by `scripts/layout_picture.py`
 (`make picture`) from the final databases of the top, the slice and the
 crossbar. One slice database is placed four times (u_slice0 R0, u_slice1 MY,
 u_slice2 MX, u_slice3 R180) around the crossbar, and the black corner mark
@@ -19,33 +19,38 @@ sits at each partition's origin. Each slice holds four 256x128 bank SRAMs and
 the 256x32 node map, drawn with a dark edge on their pin side. The top's own
 cells are coloured by module, and the red line is the clock trunk from the
 `clk` port to the five partition clock pins. Routed pictures of each level
-and drop maps of the grid are in `doc/images/`.
+and drop maps of the grid (run 26) are in `doc/images/`.
 
-The design as it stands is run 26's ([runs/26](runs/26_crossing_order_run.rst)):
-one uninterrupted `make signoff` of commit 3de9fa9 from a fresh clone with an
-empty build folder. That commit holds the APB crossing as built (commits
-bc061fb and 3de9fa9: no access that overlaps a core reset is performed after
-it, whatever the order in which the core's synchronizers take the request
-and the echo of `core_active`; specification 5.1, interface 7.11, design
-review S7). Every level passes the sign-off command against budget version 2,
-figures recorded: `SIGNOFF PASS` for the crossbar (setup +14.4 ps, hold
-+5.1 ps), the slice (+7.2 ps, +4.9 ps) and the top (+25.0 ps, +3.6 ps at
-FF). Flat timing of the whole router fails: setup misses by 14.6 ps at SS
-on four paths from the top's `cfg_req_valid[3]` into `u_slice3`, which the
-top's sign-off, timed against the slice's Liberty view, passes by 53.8 ps;
-hold passes flat (+3.5 ps). `make signoff` therefore ended with its flat
-timing step failed, and the design is not signed off by the requirements'
-measure. `signoff run --release` was not run on run 26.
+The design as it stands is run 27's ([runs/27](runs/27_derated_views_run.rst)):
+one uninterrupted `make signoff` of commit 41de2cb from a fresh clone with
+an empty build folder. Commit 41de2cb writes the partitions' timing views
+with the constraints' derates and an input transition limit of 80 ps
+(`flow/view_checks.tcl`, [doc/integration.rst](doc/integration.rst),
+section 1.1). `write_timing_model` sets the derates aside while it builds a
+model, so the views of every earlier run were optimistic: on run 26's
+databases the top's timing against them was 14 to 73 ps more optimistic
+than flat timing at every partition input, which is how run 26's top
+passed its sign-off while flat timing missed by 14.6 ps (runs/27,
+section 2). With the derated views the crossbar (setup +29.4 ps, hold
++5.5 ps) and the slice (+7.2 ps, +4.9 ps) pass the sign-off command, and
+the top fails it: setup misses by 35.1 ps at SS on eight paths from the
+engine ports' `valid` and `ready` inputs into the slices, and the port skew
+is 75.9 ps at SS against 47.15 ps. The top's register tree came out 69 ps
+later than in run 26, because its placement changed with the new views and
+the tree builder balanced every gated branch of the top against one that
+had spread over 115 um (runs/27, section 4). Flat timing passes setup (+5.0 ps at SS) and fails hold by 17.0 ps at FF on paths from the `d2d_rx_flit` inputs to the D2D adapter's receive registers, which the tree stage delayed 55 ps past the design's mean. The design is not
+signed off by the requirements' measure. `signoff run --release` was not
+run.
 
 Release 1.0 (commit 7e8a92b, run 23, one uninterrupted `make signoff` of
-a fresh clone) is the last design that passed every step; its RTL lacks
-both crossing fixes. Run 25 (commit fe4a4d7) passed every level and flat
-timing, but was run in steps and its top repaired in a clone. The flow does
-not repeat exactly: run 26's crossbar repeats run 23's, run 25's repeated
-run 22's (runs/23, section 2), so each figure below names its run. Three
-items stay in `signoff/pending`: flat timing, the routed cell count
-(182,087 against about 105,000) and the top's clock pins, 38.8 ps apart on
-routed wires against a 10 ps target; runs/26, sections 5 and 6, gives the
+a fresh clone) is the last design that passed every step, against the old,
+optimistic views; its RTL lacks both crossing fixes. Run 25 (commit
+fe4a4d7) passed every level and flat timing, but was run in steps and its
+top repaired in a clone. The flow does not repeat exactly: run 27's
+crossbar repeats run 25's, run 26's repeated run 23's (runs/23, section 2),
+so each figure below names its run. Four items stay in `signoff/pending`:
+the top's sign-off, flat timing, the routed cell count and the top's clock
+pins; runs/26, sections 5 and 6, and runs/27, sections 4 and 5, give the
 cause of each and the best figure reached. The RTL was frozen at commit
 f43741c; four changes since have a reason of record: the registered
 in-flight read-back (commit 6740b7d, run 09), the slice's `xb_rx` capture
@@ -60,15 +65,15 @@ The table below gives the state of each part of the hand-off.
 | Part | State |
 |---|---|
 | RTL, all levels at full size | Frozen at f43741c (24 modules); four changes since, each with its reason (6740b7d, f07df16, bc061fb, 3de9fa9) |
-| Testbench, twelve runs, and the crossbar's own testbench, nine runs | All pass; top-level mutants 29 of 30 and 20 of 20 in the top's sign-off run of run 26, as in run 25's last (the one left, the crossbar's `in_valid` stuck at 1 in its input write enable, was proved equivalent in run 25's second repair, whose proof ended; run 23: 30 of 30 and 20 of 20); `make apb-crossing` passes over eight seeds with skewed synchronizers and fails 8 of 8 on its deliberate fault, slice 29 of 30 and 18 of 20, crossbar 30 of 30 and 20 of 20 with its own testbench (`tb/wgr_xbar_tb.sv`; 26 of 30 and 17 of 20 with the top-level testbench alone, as a release counts them), the survivors argued in section 4 of [doc/design_review.rst](doc/design_review.rst) and what the crossbar testbench leaves open in section 5; 100% of lines and branches, measured in CI |
+| Testbench, twelve runs, and the crossbar's own testbench, nine runs | All pass; top-level mutants 29 of 30 and 20 of 20 in the top's sign-off run of run 26, as in run 25's last and in run 27, whose proof showed the one left equivalent (the one left, the crossbar's `in_valid` stuck at 1 in its input write enable, was proved equivalent in run 25's second repair, whose proof ended; run 23: 30 of 30 and 20 of 20); `make apb-crossing` passes over eight seeds with skewed synchronizers and fails 8 of 8 on its deliberate fault, slice 29 of 30 and 18 of 20, crossbar 30 of 30 and 20 of 20 with its own testbench (`tb/wgr_xbar_tb.sv`; 26 of 30 and 17 of 20 with the top-level testbench alone, as a release counts them), the survivors argued in section 4 of [doc/design_review.rst](doc/design_review.rst) and what the crossbar testbench leaves open in section 5; 100% of lines and branches, measured in CI |
 | Murphi models (`make model`) | Both pass at their smallest colliding sizes; the replaced rules fail as expected ([doc/models.rst](doc/models.rst)) |
 | Four-state reset check | Passes on the RTL (Icarus); fails on its deliberate fault |
-| Scan shift | Passes through every chain of each placed partition and of the assembled top (nine chains, 4,597 shift cycles, Icarus, on the netlists; run 26); each fails on its deliberate fault |
-| Clock tree, routing, repair on the routed database, GDS, hand-off views | Every level with no router violation (run 26); the repair stage (`flow/eco.tcl`) with late port registers and delay-cell edges on the top, the clock nets with a non-default rule held out of its route, three rounds, a buffer for each hold miss on a path that its repair left unchanged, and a late port register's delay cell bypassed by odb (commit cec5036, the cause of run 22's stop); views (LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS) and the stand-alone SDC by `make handoff-LEVEL` |
-| Full `signoff run`, func and shift | Budget version 2, run 26 (one `make signoff` of commit 3de9fa9), figures recorded: crossbar PASS (setup +14.4 ps, hold +5.1 ps), slice PASS (+7.2 ps, +4.9 ps), top PASS (+25.0 ps, +3.6 ps at FF, port skew 28.8 ps, clock slew 40.4 ps, IR 0.51% VDD and 0.66% VSS, levels passed on the partitions' own runs); `--release` not run ([runs/26](runs/26_crossing_order_run.rst)). Run 25 passed every level and `--release` (top +47.1 / +8.6 ps). Run 23 (release 1.0) passed every level too: crossbar +14.4 / +5.1 ps, slice +7.2 / +4.9 ps, top +37.3 / +2.2 ps. Version 1: crossbar and slice PASS (run 18), top FAIL (run 20) |
-| Flat timing (`make flat-timing`) | Run 26, four slice placements, func and shift, SS and FF: FAIL, setup -14.6 ps at SS on four paths from the top's `cfg_req_valid[3]` into `u_slice3` (the top's sign-off against the slice's view gives +53.8 ps there), hold +3.5 ps; every block's hold flat equals its own sign-off's ([runs/26](runs/26_crossing_order_run.rst), section 5). Run 25: PASS, setup +8.1 ps, hold +4.9 ps. Run 23: PASS, setup +8.1 ps, hold +2.2 ps, every slice port meets version 2 in every placement (engine ports +41.4 ps setup, +28.0 ps hold at worst). Run 20 against version 1 failed on hold only (-2.8 ps) ([doc/budget_slack.rst](doc/budget_slack.rst)) |
+| Scan shift | Passes through every chain of each placed partition and of the assembled top (nine chains, 4,597 shift cycles, Icarus, on the netlists; run 27); each fails on its deliberate fault |
+| Clock tree, routing, repair on the routed database, GDS, hand-off views | Every level with no router violation (run 27); the repair stage (`flow/eco.tcl`) with late port registers and delay-cell edges on the top, the clock nets with a non-default rule held out of its route, three rounds, a buffer for each hold miss on a path that its repair left unchanged, and a late port register's delay cell bypassed by odb (commit cec5036, the cause of run 22's stop); views (LEF, Liberty at SS, TT and FF with derated setup and hold arcs and an 80 ps input limit, netlist, SPEF, GDS) and the stand-alone SDC by `make handoff-LEVEL` |
+| Full `signoff run`, func and shift | Budget version 2, run 27 (one `make signoff` of commit 41de2cb, derated partition views): crossbar PASS (setup +29.4 ps, hold +5.5 ps), slice PASS (+7.2 ps, +4.9 ps), top FAIL: setup -35.1 ps at SS on eight engine-port paths into the slices, port skew 75.9 ps at SS and 57.6 ps at TT against 47.15 ps; hold +7.1 ps at FF, clock slew 41.3 ps, IR 0.66% at worst, DRC, LVS and mutants pass; `--release` not run ([runs/27](runs/27_derated_views_run.rst)). Run 26 (old views, now known to be optimistic by 14 to 73 ps at partition inputs): every level PASS, top +25.0 / +3.6 ps. Run 25 passed every level and `--release` (top +47.1 / +8.6 ps). Run 23 (release 1.0) passed every level too: crossbar +14.4 / +5.1 ps, slice +7.2 / +4.9 ps, top +37.3 / +2.2 ps. Version 1: crossbar and slice PASS (run 18), top FAIL (run 20) |
+| Flat timing (`make flat-timing`) | Run 27, four slice placements, func and shift, SS and FF: FAIL on hold, -17.0 ps at FF and -12.4 ps at SS from the `d2d_rx_flit` inputs to the D2D adapter's receive registers; setup +5.0 ps at SS; every slice port meets its budget in every placement ([runs/27](runs/27_derated_views_run.rst), section 5). Run 26: FAIL, setup -14.6 ps at SS into `u_slice3`, which the top's sign-off against the old views passed by 53.8 ps. Run 25: PASS, setup +8.1 ps, hold +4.9 ps. Run 23: PASS, setup +8.1 ps, hold +2.2 ps. Run 20 against version 1 failed on hold only (-2.8 ps) ([doc/budget_slack.rst](doc/budget_slack.rst)) |
 | Budget version 2 | Derived once from run 20's flat timing (`make budgets-v2`, both input tables in `runs/`), in use since commit 77d71e5 ([doc/constraint_set.rst](doc/constraint_set.rst), section 6.11), and closed at every level and flat in runs 22 and 23; both versions' slack at every slice port by placement in [doc/budget_slack.rst](doc/budget_slack.rst) (`make budget-table`, runs 20 and 23) |
-| CI (`.ci/run`) | 21 of 21 steps pass on a fresh clone of commit 3de9fa9 with an empty HOME, in 18 min 13 s beside run 26's top sign-off (fe4a4d7: 19 of 19 in 16 min 37 s on an idle machine of 15 cores). `.ci/run` installs pytest for the `python3` that PATH gives (pip, else the distribution's package, else the system Python put first on PATH) |
+| CI (`.ci/run`) | 21 of 21 steps pass on a fresh clone of commit 41de2cb with an empty HOME, in 15 min 21 s beside run 27's partitions (3de9fa9: 21 of 21 in 18 min 13 s) (fe4a4d7: 19 of 19 in 16 min 37 s on an idle machine of 15 cores). `.ci/run` installs pytest for the `python3` that PATH gives (pip, else the distribution's package, else the system Python put first on PATH) |
 
 ## Targets and results
 
@@ -77,20 +82,20 @@ bench on the RTL of the commit that holds this README.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, sign-off slack (setup at SS, hold at every corner) | >= 0 | budget version 2, run 26: crossbar +14.4 / +5.1 ps, slice +7.2 / +4.9 ps, top +25.0 / +3.6 ps; run 25: crossbar +29.4 / +5.5 ps, slice +7.2 / +4.9 ps, top +47.1 / +8.6 ps; run 23: crossbar +14.4 / +5.1 ps, slice +7.2 / +4.9 ps, top +37.3 / +2.2 ps; version 1: crossbar +25.5 / +6.4 ps and slice +3.8 / +4.7 ps (run 18), top hold -2.8 ps at FF (run 20) | [runs/26](runs/26_crossing_order_run.rst), [runs/25](runs/25_apb_crossing_run.rst), [runs/23](runs/23_clean_release_run.rst), [runs/18](runs/18_capture_enable_run.rst), [runs/20](runs/20_top_trunk_held.rst) |
-| Core clock, flat across the hierarchy | >= 0 | run 26: not met, setup -14.6 ps at SS (four paths from the top's `cfg_req_valid[3]` into `u_slice3`), hold +7.7 ps at SS and +3.5 ps at FF; run 25: setup +8.1 ps at SS, hold +4.9 ps at FF; run 23: setup +8.1 ps, hold +2.2 ps at FF, engine ports +41.4 ps setup and +28.0 ps hold at worst | [runs/26](runs/26_crossing_order_run.rst), [runs/25](runs/25_apb_crossing_run.rst), [doc/budget_slack.rst](doc/budget_slack.rst) |
-| Top clock, port to partition pin and spread | 150 ps, 10 ps | run 26: 141.0 to 179.8 ps routed, spread 38.8 ps (`make clock-pins`); 140.8 to 159.1 ps and 18.3 ps at the tree stage; run 25: 31.7 ps and run 23: 23.0 ps routed; neither target met. A trial with the register tree on a centre buffer of its own: 16.8 ps at global route, 20.9 ps routed but every pin about 30 ps later (runs/26, section 6.1). Run 24's arrangement, not kept: 155.9 to 168.3 ps, 12.4 ps routed | [runs/26](runs/26_crossing_order_run.rst), [runs/24](runs/24_crossbar_group_beside_pair.rst), specification 8.2 |
+| Core clock, sign-off slack (setup at SS, hold at every corner) | >= 0 | budget version 2, run 27 (derated views): crossbar +29.4 / +5.5 ps, slice +7.2 / +4.9 ps, top not met, -35.1 / +7.1 ps; run 26 (old views): crossbar +14.4 / +5.1 ps, slice +7.2 / +4.9 ps, top +25.0 / +3.6 ps; run 25: crossbar +29.4 / +5.5 ps, slice +7.2 / +4.9 ps, top +47.1 / +8.6 ps; run 23: crossbar +14.4 / +5.1 ps, slice +7.2 / +4.9 ps, top +37.3 / +2.2 ps; version 1: crossbar +25.5 / +6.4 ps and slice +3.8 / +4.7 ps (run 18), top hold -2.8 ps at FF (run 20) | [runs/27](runs/27_derated_views_run.rst), [runs/26](runs/26_crossing_order_run.rst), [runs/25](runs/25_apb_crossing_run.rst), [runs/23](runs/23_clean_release_run.rst), [runs/18](runs/18_capture_enable_run.rst), [runs/20](runs/20_top_trunk_held.rst) |
+| Core clock, flat across the hierarchy | >= 0 | run 27: not met, hold -17.0 ps at FF and -12.4 ps at SS (`d2d_rx_flit` inputs), setup +5.0 ps at SS; run 26: not met, setup -14.6 ps at SS (four paths from the top's `cfg_req_valid[3]` into `u_slice3`), hold +7.7 ps at SS and +3.5 ps at FF; run 25: setup +8.1 ps at SS, hold +4.9 ps at FF; run 23: setup +8.1 ps, hold +2.2 ps at FF, engine ports +41.4 ps setup and +28.0 ps hold at worst | [runs/27](runs/27_derated_views_run.rst), [runs/26](runs/26_crossing_order_run.rst), [runs/25](runs/25_apb_crossing_run.rst), [doc/budget_slack.rst](doc/budget_slack.rst) |
+| Top clock, port to partition pin and spread | 150 ps, 10 ps | run 27: 145.6 to 172.5 ps routed, spread 26.9 ps (`make clock-pins`); run 26: 141.0 to 179.8 ps routed, spread 38.8 ps, 140.8 to 159.1 ps and 18.3 ps at the tree stage; run 25: 31.7 ps and run 23: 23.0 ps routed; neither target met. A trial with the register tree on a centre buffer of its own: 16.8 ps at global route, 20.9 ps routed but every pin about 30 ps later (runs/26, section 6.1). Run 24's arrangement, not kept: 155.9 to 168.3 ps, 12.4 ps routed | [runs/27](runs/27_derated_views_run.rst), [runs/26](runs/26_crossing_order_run.rst), [runs/24](runs/24_crossbar_group_beside_pair.rst), specification 8.2 |
 | Sustained rate, lowest of ten port rates | 100% | 100% | bench `+test=workload`, `FIGURE port_rate_pct` |
 | Crossbar credit loop | <= 5 cycles | 5 cycles | bench `+test=workload`, `FIGURE credit_loop_cycles` |
 | Cells, synthesized | 105,000 | 126,950 (4 x 27,476 + 10,823 + 6,223) | synthesis of runs 12 to 14 |
-| Cells, as routed | about 105,000 | 182,087 (4 x 37,134 + 18,074 + 15,477, the sign-off command's placed cells; run 25: 181,706, run 23: 180,156); synthesis and the scan swap gave 127,805; the top's hold buffers make the difference (runs/26, section 6.2) | run 26; breakdown by kind of runs 18 and 20 in specification 14.6 (`make cell-breakdown`) |
+| Cells, as routed | about 105,000 | 184,754 (4 x 37,134 + 18,111 + 18,107, the sign-off command's placed cells, run 27; run 26: 182,087, run 25: 181,706, run 23: 180,156); synthesis and the scan swap gave 127,805; the top's tree stage and repair make the difference (runs/26, section 6.2, and runs/27, section 4) | run 27; breakdown by kind of runs 18 and 20 in specification 14.6 (`make cell-breakdown`) |
 | SRAMs | 20 | 20 | netlists |
 | Slice utilization, outline | 54%, 2:1 | 203.04 x 101.52 um (held from run 08), 58.0% after placement | [runs/12](runs/12_slice_fixes.rst) |
 | Crossbar utilization, outline | 52%, square | 69.12 x 69.12 um, derived at 52%, 56.3% after placement repair | [runs/04](runs/04_placement.rst) |
 | Top outline, channels | channels <= 12 um | 434.16 x 313.20 um, 12 um channels, 8 um edge strips | [runs/14](runs/14_top_assembly.rst) |
 | SLVT share per level | <= 35% | 0% at every level (RVT and LVT only) | final databases |
-| Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.25% on VDD and 0.25% on VSS, slice 0.15% and 0.25%, top 0.51% and 0.66% at the bumps with the partitions' power counted (run 26; run 25: top 0.54% and 0.66%; run 23, with the slice's SRAM power counted twice: slice 0.17% and 0.25%, top 0.73% and 0.99%) | drop maps in `doc/images/` (run 26) |
-| Sign-off at every level | SIGNOFF PASS | run 26: crossbar, slice and top PASS against budget version 2 from one uninterrupted `make signoff`, figures recorded, which failed on its flat timing step; run 25: every level PASS, `--release` PASS, in steps; run 23 (release 1.0): every level PASS from one uninterrupted `make signoff` | [runs/26](runs/26_crossing_order_run.rst), [runs/25](runs/25_apb_crossing_run.rst), [runs/23](runs/23_clean_release_run.rst) |
+| Static IR drop | top 2.5%, partitions 0.5% | crossbar 0.25% on VDD and 0.25% on VSS, slice 0.15% and 0.25%, top 0.66% at worst at the bumps with the partitions' power counted (run 27; run 26: 0.51% and 0.66%; run 25: top 0.54% and 0.66%; run 23, with the slice's SRAM power counted twice: slice 0.17% and 0.25%, top 0.73% and 0.99%) | drop maps in `doc/images/` (run 26) |
+| Sign-off at every level | SIGNOFF PASS | run 27: crossbar and slice PASS, top FAIL (setup, port skew) against budget version 2 from one uninterrupted `make signoff` with derated partition views, whose flat timing step failed too; run 26: every level PASS against the old views, flat timing failed; run 25: every level PASS, `--release` PASS, in steps; run 23 (release 1.0): every level PASS from one uninterrupted `make signoff` | [runs/27](runs/27_derated_views_run.rst), [runs/26](runs/26_crossing_order_run.rst), [runs/25](runs/25_apb_crossing_run.rst), [runs/23](runs/23_clean_release_run.rst) |
 
 Each reset is tested alone by the bench, in mid-traffic and with an access
 in the first cycle after it ends: the core reset `rst_n` in
