@@ -71,8 +71,8 @@ CTS_SETTINGS    := $(LIBRARY_SETTINGS) CTS_SCRIPT CTS_BUFFER_SIZES CTS_CLUSTER_S
                    CTS_HOLD_BUFFER_PERCENT CTS_TARGET_LEVEL
 ROUTE_SETTINGS  := $(LIBRARY_SETTINGS) ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN \
                    ROUTE_THREADS
-ECO_SETTINGS    := $(LIBRARY_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_GATE_LVT_PS ECO_PORT_WINDOW_PS \
-                   ECO_PORT_LATE_PS ECO_ROUTE_THREADS
+ECO_SETTINGS    := $(LIBRARY_SETTINGS) ECO_SCRIPT ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_GATE_LVT_PS \
+                   ECO_PORT_WINDOW_PS ECO_PORT_LATE_PS ECO_ROUTE_THREADS
 FINISH_SETTINGS := $(LIBRARY_SETTINGS) BLOCK_GDS
 ALL_SETTINGS    += $(filter-out $(LIBRARY_SETTINGS),$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) \
                    $(FINISH_SETTINGS))
@@ -80,8 +80,12 @@ ALL_SETTINGS    += $(filter-out $(LIBRARY_SETTINGS),$(CTS_SETTINGS) $(ROUTE_SETT
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-# Clock tree, repair against propagated clocks
+# A level's own stage scripts (CTS_SCRIPT, ECO_SCRIPT) may source further
+# files of its own, named in its SCRIPT_INCLUDES, which its stages hash too.
 cts_script = $(or $($(1).CTS_SCRIPT),flow/cts.tcl)
+eco_script = $(or $($(1).ECO_SCRIPT),flow/eco.tcl)
+
+# Clock tree, repair against propagated clocks
 block_clocks = $(foreach lef,$($(1).BLOCK_LEFS),$(basename $(lef))_slow_clock.txt)
 
 # A level with CTS_TARGET_LEVEL matches its mean flop arrival to that
@@ -92,7 +96,7 @@ $(FLOW_DIR)/%/5_1_cts.stamp: $(FLOW_DIR)/%/4_5_timing.odb \
   $$(if $$($$*.CTS_TARGET_LEVEL),$(FLOW_DIR)/$$($$*.CTS_TARGET_LEVEL)/5_1_cts.odb) FORCE
 	$(call stamp,$*,$(FLOW_DIR)/$*/4_5_timing.odb $(call cts_script,$*) flow/cts_repair.tcl \
 	  flow/clock_procs.tcl flow/clock_gates.tcl flow/clock_target.tcl $(call target_clock,$*) $(call block_clocks,$*) \
-	  $(call timing_files,$*),$(CTS_SETTINGS))
+	  $(call timing_files,$*) $($*.SCRIPT_INCLUDES),$(CTS_SETTINGS))
 
 $(FLOW_DIR)/%/5_1_cts.odb: $(FLOW_DIR)/%/5_1_cts.stamp
 	$(call run,$*,5_1_cts,$(OPENROAD) $(call cts_script,$*))
@@ -115,22 +119,22 @@ $(FLOW_DIR)/%/5_3_detail_route.odb: $(FLOW_DIR)/%/5_3_detail_route.stamp
 $(FLOW_DIR)/%/5_4_eco.stamp: $(FLOW_DIR)/%/5_3_detail_route.odb FORCE
 	$(call stamp,$*,$(FLOW_DIR)/$*/5_3_detail_route.odb $(FLOW_DIR)/$*/5_3_detail_route.spef flow/eco.tcl flow/eco_route.sh flow/clock_gates.tcl \
 	  flow/clock_procs.tcl \
-	  $(call timing_files,$*),$(ECO_SETTINGS))
+	  $(call timing_files,$*) $($*.ECO_SCRIPT) $(if $($*.ECO_SCRIPT),$($*.SCRIPT_INCLUDES)),$(ECO_SETTINGS))
 
 $(FLOW_DIR)/%/5_4_eco.odb: $(FLOW_DIR)/%/5_4_eco.stamp
-	$(call run,$*,5_4_eco_1_repair,env ECO_STEP=repair ECO_ROUND=1 $(OPENROAD) flow/eco.tcl)
+	$(call run,$*,5_4_eco_1_repair,env ECO_STEP=repair ECO_ROUND=1 $(OPENROAD) $(call eco_script,$*))
 	$(call run,$*,5_4_eco_1_route,sh flow/eco_route.sh 1)
-	$(call run,$*,5_4_eco_2_repair,env ECO_STEP=repair ECO_ROUND=2 $(OPENROAD) flow/eco.tcl)
+	$(call run,$*,5_4_eco_2_repair,env ECO_STEP=repair ECO_ROUND=2 $(OPENROAD) $(call eco_script,$*))
 	$(call run,$*,5_4_eco_2_route,sh flow/eco_route.sh 2)
 
 # Third repair round, on the second round's extracted wires
 $(FLOW_DIR)/%/5_5_eco.stamp: $(FLOW_DIR)/%/5_4_eco.odb FORCE
 	$(call stamp,$*,$(FLOW_DIR)/$*/5_4_eco.odb $(FLOW_DIR)/$*/5_4_eco.spef flow/eco.tcl flow/eco_route.sh flow/clock_gates.tcl \
 	  flow/clock_procs.tcl \
-	  $(call timing_files,$*),$(ECO_SETTINGS))
+	  $(call timing_files,$*) $($*.ECO_SCRIPT) $(if $($*.ECO_SCRIPT),$($*.SCRIPT_INCLUDES)),$(ECO_SETTINGS))
 
 $(FLOW_DIR)/%/5_5_eco.odb: $(FLOW_DIR)/%/5_5_eco.stamp
-	$(call run,$*,5_4_eco_3_repair,env ECO_STEP=repair ECO_ROUND=3 $(OPENROAD) flow/eco.tcl)
+	$(call run,$*,5_4_eco_3_repair,env ECO_STEP=repair ECO_ROUND=3 $(OPENROAD) $(call eco_script,$*))
 	$(call run,$*,5_4_eco_3_route,sh flow/eco_route.sh 3)
 
 # Final database, netlist and parasitics

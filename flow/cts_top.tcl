@@ -4,6 +4,7 @@
 
 source flow/platform.tcl
 source flow/clock_procs.tcl
+source flow/clock_top.tcl
 
 open_stage 4_5_timing.odb
 
@@ -320,65 +321,12 @@ estimate_parasitics -placement
 
 set clock_gates_procs_only 1
 source flow/clock_gates.tcl
-set port_flops [dict keys [port_register_clock_pins clk]]
-dict for {gate group} [gate_groups] {
-  set holds_port 0
-  foreach pin [lindex $group 1] {
-    if {[[[sta::sta_to_db_pin $pin] getInst] getName] in $port_flops} {
-      set holds_port 1
-      break
-    }
-  }
-  set lag [expr {[mean_arrival [lindex $group 1]] - [mean_flop_arrival clk]}]
-  if {!$holds_port || $lag <= 20.0} {
-    continue
-  }
-  foreach inst [list [$block findInst $gate] {*}[lindex $group 0]] {
-    set master [[$inst getMaster] getName]
-    if {[string match *_75t_R $master]} {
-      replace_cell [get_cells [$inst getName]] [string map {_75t_R _75t_L} $master]
-    }
-  }
-  estimate_parasitics -placement
-  puts [format "cts: %s, %.1f ps after the registers' mean, in LVT" $gate $lag]
-}
+late_port_groups_to_lvt [port_register_clock_pins clk] $port_window_ps {estimate_parasitics -placement}
 
 # Partition means
 # The partitions' means are their pin arrival plus their own tree's mean
 # from the hand-off views.
-set block_mean [dict create]
-foreach lef $::env(BLOCK_LEFS) {
-  set name [file rootname [file tail $lef]]
-  set source [open [file dirname $lef]/${name}_slow_clock.txt]
-  regexp {mean_clock_arrival_ps\s+([0-9.]+)} [read $source] -> mean
-  close $source
-  dict set block_mean $name $mean
-}
-
-proc partition_means {block_mean} {
-  set means [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      set pin_arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-      dict set means [$inst getName] [list $pin_arrival \
-        [expr {$pin_arrival + [dict get $block_mean [$master getName]]}] [$master getName]]
-    }
-  }
-  return $means
-}
-
-proc slice_mean {block_mean} {
-  set slice_sum 0.0
-  set slice_count 0
-  dict for {name entry} [partition_means $block_mean] {
-    if {[lindex $entry 2] eq "wgr_slice"} {
-      set slice_sum [expr {$slice_sum + [lindex $entry 1]}]
-      incr slice_count
-    }
-  }
-  return [expr {$slice_sum / $slice_count}]
-}
+set block_mean [block_means]
 
 # The trunk's nets from the root to the group buffers are few and long, so
 # they take triple width and double spacing. The deck forbids an even
@@ -456,7 +404,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-set lead   20.0
+set lead   $clock_lead_ps
 set target [expr {[slice_mean $block_mean] - $lead}]
 
 # The branch's first cell drives the registers' whole tree, so the delay
@@ -488,29 +436,7 @@ estimate_parasitics -placement
 # to twelve rounds.
 set port_pins [port_register_clock_pins clk]
 puts "cts: [dict size $port_pins] port registers on clk"
-for {set round 0} {$round < 12} {incr round} {
-  set reference [mean_flop_arrival clk]
-  set early [dict create]
-  dict for {name arrival} [port_arrivals $port_pins] {
-    if {$arrival < $reference - 20.0} {
-      set pin [dict get $port_pins $name]
-      dict lappend early [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
-    }
-  }
-  if {[dict size $early] == 0} {
-    break
-  }
-  dict for {net_name pins} $early {
-    set first [[sta::sta_to_db_pin [lindex $pins 0]] getInst]
-    lassign [$first getLocation] x y
-    insert_ahead [delay_cell_for BUFx2_ASAP7_75t_$vt_tag [llength $pins]] $pins \
-      [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] clock_port_delay
-  }
-  estimate_parasitics -placement
-}
-set arrivals [dict values [port_arrivals $port_pins]]
-puts [format "cts: port registers %.1f to %.1f ps after %d rounds, registers' mean %.1f ps" \
-        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $round [mean_flop_arrival clk]]
+early_port_registers_to_mean $port_pins $port_window_ps 12 BUFx2_ASAP7_75t_$vt_tag {estimate_parasitics -placement}
 
 detailed_placement
 estimate_parasitics -placement
@@ -525,19 +451,7 @@ estimate_parasitics -placement
 # 17.5 ps, half a strong buffer's delay at SS, and each further one while
 # the gap is at least half of what the cell before took. The cells' nets
 # take the trunk's rule.
-set threshold 17.5
-for {set partition_delays 0} {$partition_delays < 16} {incr partition_delays} {
-  set gap [expr {[mean_flop_arrival clk] + $lead - [slice_mean $block_mean]}]
-  if {$gap < $threshold} {
-    break
-  }
-  set delay_output [insert_ahead $trunk_cell $group_inputs $centre_point clock_partition_delay]
-  assign_ndr -ndr clock_trunk -net [[[sta::sta_to_db_pin $delay_output] getNet] getName]
-  estimate_parasitics -placement
-  set threshold [expr {max(5.0, ($gap - [mean_flop_arrival clk] - $lead + [slice_mean $block_mean]) / 2.0)}]
-}
-puts [format "cts: %d delay cells ahead of the partition groups, slices' mean %.1f ps, registers' %.1f ps" \
-        $partition_delays [slice_mean $block_mean] [mean_flop_arrival clk]]
+partition_delay_aligned $block_mean $lead $trunk_cell 17.5 0 {estimate_parasitics -placement}
 
 detailed_placement
 estimate_parasitics -placement

@@ -49,7 +49,7 @@ level_env = LEVEL=$(1) TOP=$(1) LEVEL_DIR=$(FLOW_DIR)/$(1) LIB_DIR=$(LIB_DIR) \
 # A setting named in OPTIONAL_SETTINGS enters the hash only where a level
 # sets it, so that adding one leaves the other levels' stamps as they were.
 # $(call stamp,LEVEL,FILES,SETTINGS)
-OPTIONAL_SETTINGS := FLOORPLAN_HEIGHT CTS_SCRIPT BLOCK_GDS CTS_TARGET_LEVEL
+OPTIONAL_SETTINGS := FLOORPLAN_HEIGHT CTS_SCRIPT ECO_SCRIPT BLOCK_GDS CTS_TARGET_LEVEL
 setting_text = $(if $(filter $(OPTIONAL_SETTINGS),$(2)),$(if $($(1).$(2)),$(2)=$($(1).$(2))),$(2)=$($(1).$(2)))
 
 define stamp

@@ -44,7 +44,10 @@ wgr_top.PLACE_MAX_FANOUT   = 16
 wgr_top.PLACE_SETUP_MARGIN = 0
 
 # Clock tree
+# The tree stage and each repair round align the top's clocks with the
+# procedures of flow/clock_top.tcl (specification 8.2).
 wgr_top.CTS_SCRIPT         = flow/cts_top.tcl
+wgr_top.SCRIPT_INCLUDES    = flow/clock_top.tcl
 
 # Routing
 # The partitions fill M1 to M6 over their outlines, so the top's signals
@@ -52,13 +55,16 @@ wgr_top.CTS_SCRIPT         = flow/cts_top.tcl
 wgr_top.ROUTE_ADJUSTMENTS  = M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 
 # Repair on the routed database
+wgr_top.ECO_SCRIPT         = flow/eco_top.tcl
+
 # Sign-off holds the port registers to 5% of the period (47.2 ps) around the
-# mean of all registers of clk, which the gate step moves earlier after the
-# tree stage, so the port registers' own mean ends up behind it (run 25's
-# first route: 87 port registers up to 61.4 ps after it at SS with 35 ps
-# here). At 5 ps the repair takes out the last delay cell ahead of every
-# leaf net whose port registers lie more than 5 ps after their own mean.
-wgr_top.ECO_PORT_LATE_PS   = 5
+# mean of all registers of clk. flow/eco_top.tcl aligns them against that
+# mean in each round, ahead of eco.tcl's own port steps, which count from
+# the port registers' own mean; at 40 ps these leave the aligned registers
+# alone unless that mean lies more than 5 ps ahead of or 20 ps after the
+# mean of all registers.
+wgr_top.ECO_PORT_WINDOW_PS = 40
+wgr_top.ECO_PORT_LATE_PS   = 40
 
 # At the default hold margin of 5 ps, one scan hop of the D2D FIFO came out of
 # routing 0.8 ps short of hold at FF (run 25's second repair: +0.7 ps after
