@@ -17,8 +17,10 @@
 # execution trace: threshold swaps just before it, since a swap of cell on
 # estimated nets stops the next repair command (EST-0104, see eco.tcl), and
 # new or removed cells just after it, so that eco.tcl places them, routes
-# their nets and times them as its own. A repair round in which the trace
-# did not run fails.
+# their nets and times them as its own. repair_timing calls the same
+# command itself where it finds the database routed (the third round of
+# run 29), so the alignment runs at the first call only. A repair round in
+# which it did not run fails.
 
 source flow/clock_top.tcl
 
@@ -26,6 +28,9 @@ set top_clocks_aligned 0
 
 proc top_clocks_aligned_at {command_string args} {
   global top_clocks_aligned clock_lead_ps port_window_ps port_late_ps
+  if {$top_clocks_aligned} {
+    return
+  }
   set op [lindex $args end]
   if {$op eq "enter"} {
     late_port_groups_to_lvt [port_register_clock_pins clk] $port_window_ps {}
@@ -37,7 +42,7 @@ proc top_clocks_aligned_at {command_string args} {
   set port_pins [port_register_clock_pins clk]
   late_port_delays_removed $port_pins $port_late_ps {}
   early_port_registers_to_mean $port_pins $port_window_ps 6 BUFx2_ASAP7_75t_$vt_tag {}
-  incr top_clocks_aligned
+  set top_clocks_aligned 1
 }
 
 if {$::env(ECO_STEP) eq "repair"} {
@@ -46,6 +51,6 @@ if {$::env(ECO_STEP) eq "repair"} {
 
 source flow/eco.tcl
 
-if {$::env(ECO_STEP) eq "repair" && $top_clocks_aligned != 1} {
-  error "eco_top: the clock alignment ran $top_clocks_aligned times in this repair round, not once"
+if {$::env(ECO_STEP) eq "repair" && !$top_clocks_aligned} {
+  error "eco_top: the clock alignment did not run in this repair round"
 }
