@@ -141,35 +141,39 @@ out.
 ==============  ====  ======  =====  ======  ========  ======  =======
 Level           Run   Clock   Flops  Corner  Earliest  Mean    Latest
 ==============  ====  ======  =====  ======  ========  ======  =======
-``wgr_slice``   15    clk     7,095  SS      364.0     400.7   437.6
-\               \     \       \      TT      258.4     281.9   315.3
-\               \     \       \      FF      190.8     212.8   243.8
-``wgr_xbar``    15    clk     4,241  SS      391.6     410.6   454.2
-\               \     \       \      TT      263.5     278.5   311.5
-\               \     \       \      FF      190.4     202.6   228.6
-``wgr_top``     10    clk     3,117  SS      841.9     965.4   1,052.5
-\               \     \       \      TT      616.5     698.3   783.2
-\               \     \       \      FF      481.9     540.7   621.0
-``wgr_top``     10    pclk    89     SS      202.1     217.3   226.5
-\               \     \       \      TT      140.3     151.8   158.7
-\               \     \       \      FF      104.7     114.9   121.3
+``wgr_slice``   29    clk     7,095  SS      337.4     395.5   435.6
+\               \     \       \      TT      235.0     276.4   307.3
+\               \     \       \      FF      175.2     207.2   233.4
+``wgr_xbar``    29    clk     4,241  SS      388.5     405.9   446.4
+\               \     \       \      TT      263.0     276.0   306.5
+\               \     \       \      FF      190.5     201.0   225.0
+``wgr_top``     29    clk     3,120  SS      354.8     591.4   637.9
+\               \     \       \      TT      274.9     434.9   470.6
+\               \     \       \      FF      222.0     342.6   377.4
+``wgr_top``     29    pclk    90     SS      197.7     207.5   248.0
+\               \     \       \      TT      137.4     144.2   174.7
+\               \     \       \      FF      102.6     108.3   132.0
 ==============  ====  ======  =====  ======  ========  ======  =======
 
-Each reference pin lies within 0.3 ps (slice) and 0.7 ps (crossbar) of the
-mean at every corner in the partitions, and within 1.1 ps (``clk``) and 2.0 ps
-(``pclk``) at the top (run 10).
+The reference pin lies within 0.1 ps (slice) and 0.2 ps (crossbar) of the
+mean in the partitions, and within 2.2 ps (``clk``) and 0.4 ps (``pclk``) at
+the top (run 29). The partitions' databases of run 29 are run 28's, built
+in the same folder.
 
 The flow writes its own mean beside each partition's views
 (``views/LEVEL_CORNER_clock.txt``), from the late arrival at every flop, in
 the session that writes the views, whose clock port has no driver. At SS it
-is 372.3 ps for the slice and 428.5 ps for the crossbar in run 23 (390.2 and
-435.6 ps in run 15, 416.5 and 292.4 ps in runs 09 and 08). The top's trunk
-drives the five partition pins through the same three stages. Routed, the
-crossbar's pin arrives 19 to 23 ps before the slices' (139.5 against 158.3
-to 162.5 ps at SS, run 23, ``make clock-pins``), and at the tree stage the
-crossbar's and the top registers' mean flop arrivals lie 39 to 46 ps after
-the slices'. Budget version 2 carries these offsets (Specification,
-section 8.2).
+is 372.3 ps for the slice and 428.0 ps for the crossbar (run 29). The top's
+trunk drives the five partition pins through the same stages. On run 29's
+final database and its extraction at SS, counted as the flow counts them
+(late arrival; a partition's mean is its pin arrival plus its view's mean),
+the top's registers' mean is 630.6 ps, the slices' 651.9 to 657.6 ps (654.6
+ps on average) and the crossbar's 692.7 ps: the top's registers lie 24.0 ps
+ahead of the slices and the crossbar 38.1 ps after them (Specification,
+section 8.2). Budget version 2, derived when the crossbar's and the top
+registers' means lay about 40 ps after the slices', still holds against
+these offsets: flat timing of run 29 passes with setup +8.1 ps and hold
++4.9 ps, and every slice port meets its budget in all four placements.
 
 
 3 Resets

@@ -648,12 +648,11 @@ sign-off counts the top's port budgets and its port skew:
    spread. Where the registers come out earlier, delay cells at the head of
    their branch bring them there instead.
 
-On run 28's top (placement estimates, after the tree stage's repair) the
+The tree stage sets these on placement estimates, and the top's repair
+rounds set them again on the routed wires (below). On run 29's top the tree
 stage took five gated groups into LVT and put seven delay cells ahead of the
-partition groups. The slices' mean came to 675.7 to 677.2 ps against the
-registers' 657.6 ps, the port registers to within -16.9 and +15.4 ps of
-the registers' mean, and the engine ports' paths into the slices to +26.5
-to +29.2 ps.
+partition groups, with the slices' mean at 675.2 ps against the registers'
+657.2 ps (placement estimates).
 
 ``pclk`` enters at the west edge and drives only the APB front end.
 
@@ -702,6 +701,23 @@ wires that the round before extracted):
   47 ps window;
 - the early side then gets delay cells as before (25 ps).
 
+The top's repair rounds (``flow/eco_top.tcl``, which runs ``flow/eco.tcl``)
+first align its clocks again on each round's extracted wires, with the
+procedures of the tree stage (``flow/clock_top.tcl``) and against the mean
+of all the top's registers, as sign-off measures: the slices' mean is
+brought to 20 ps after the registers' mean by partition delay cells added
+to or taken out of the inside of the chain, so that the long trunk nets
+keep their pins and their route; a late gated group that holds a port
+register goes to LVT; a port register more than 35 ps after the mean loses
+its delay cell; and the port registers of a leaf net more than 20 ps ahead
+of it get one. The tree stage cannot settle these on its estimates, which
+time every clock wire at M5's resistance (19 ohm/um): the global router
+takes the leaf nets on M2 and M3 (46 and 36 ohm/um), and its incremental
+passes moved a rerouted trunk net from M4 and M5 to M2 and M3. On run 28's
+placed top the global route's estimates put the register tree 80 ps later
+than the tree stage's. ``eco.tcl``'s own port steps, which count from the
+port registers' own mean, stand at 40 ps at the top.
+
 The trunk and the tree's nets keep their first detailed route through every
 repair round (three since run 20). In run 19 the first round's route rerouted the trunk's
 centre net (rule ``clock_trunk``, three widths and two spacings) and left it
@@ -726,80 +742,47 @@ this is each side's own tree, so a path between a slice and the top's
 registers loses about 5% of 450 ps on each side, against 5% of 1,100 ps with
 run 10's tree.
 
-The targets, their derivation and the figures of run 28's tree stage
-(placement estimates, SS) are listed below.
+The targets, their derivation and the figures of run 29's final database
+and its extraction (SS; the pins from ``make clock-pins``, the means as the
+flow counts them, each partition's as its pin arrival plus its view's mean)
+are listed below.
 
 ==========================================  ================  ========================  ===============================================
-Figure at SS                                Target            Run 28, tree stage        Derivation
+Figure at SS                                Target            Run 29, routed            Derivation
 ==========================================  ================  ========================  ===============================================
-Port to partition pin                       150 ps and delay  288.2 to 304.9 ps         Three stages of about 35 ps, 260 um of wire, and the partition delay cells
-Spread of the five partition pins           10 ps             16.7 ps                   Equal stages, pins in pairs at equal distance
-Mean slice flop arrival                     registers + 20    675.7 to 677.2 ps         Pin arrival plus the slice's own 372.3 ps
-Mean crossbar flop arrival                  as slices         716.2 ps                  Pin arrival plus the crossbar's own 428.0 ps
-Top registers' mean                         slices - 20       657.6 ps                  Partition delay cells, or branch delay cells at the register tree's head
-Port registers, from the registers' mean    47 ps             -16.9 to +15.4 ps         5% of the period, the sign-off limit
+Port to partition pin                       150 ps and delay  264.7 to 285.3 ps         Three stages of about 35 ps, 260 um of wire, and six partition delay cells
+Spread of the five partition pins           10 ps             20.6 ps                   Equal stages, pins in pairs at equal distance
+Mean slice flop arrival                     registers + 20    651.9 to 657.6 ps         Pin arrival plus the slice's own 372.3 ps
+Mean crossbar flop arrival                  as slices         692.7 ps                  Pin arrival plus the crossbar's own 428.0 ps
+Top registers' mean                         slices - 20       630.6 ps                  Partition delay cells, or branch delay cells at the register tree's head
+Port registers, from the registers' mean    47 ps             -8.2 to +32.8 ps          5% of the period, the sign-off limit
 ==========================================  ================  ========================  ===============================================
 
-The crossbar's pin is 36 um from the centre buffer, against 84 um for the
-slice pairs, and its group buffer, taken down to BUFx2, still leaves it
-about 25 ps ahead of the slices' pins. Its own tree was matched to the
-slice's with the tree stage's wire estimate, which after extraction leaves
-it 18.5 ps short. The register branch was matched in the same way and came
-out 34 ps ahead of the slices' mean. These three offsets are what budget
-version 2 has to carry across the boundaries.
+The four slice pins lie within 5.7 ps of each other (279.6 to 285.3 ps),
+and the crossbar's pin 15 ps ahead of them. The crossbar's pin is 36 um
+from the centre buffer, against 84 um for the slice pairs, and loads its
+group buffer with 2.0 fF against 19.7 fF for each slice pin (the
+partitions' views), so the same stages bring it early although its group
+buffer is the smallest (BUFx2). Its own tree is 428.0 ps at SS against the
+slice's 372.3 ps (their hand-off views), so its flops come 38 ps after the
+slices' mean even so. A crossbar pin level with the slices' would put them
+later still: run 24 put the crossbar's group buffer beside the south pair's
+(commit d569da2, not kept) and reached 12.4 ps of spread routed, with the
+crossbar's mean 60 ps after the slices' and the top's hold at FF at
++0.1 ps (runs/24). With the crossbar's present tree the pin spread and the
+crossbar's mean cannot both meet their targets; matching the crossbar's
+tree to the slice's hand-off mean and then bringing its pin level with the
+slices' would meet both, which takes the crossbar and the top built again.
 
-Run 20's top, built by the same scripts on run 18's partitions, gave the
-figures below at its tree stage (placement estimates, the top's
-``reports/5_1_clock_structure.txt``): partition pins at 135.6 to 151.7 ps,
-16.1 ps apart; slices' mean flop arrival 530.4 to 532.9 ps; the crossbar's
-571.2 ps and the top registers' 571.9 ps. The crossbar and the top's
-registers now arrive about 40 ps after the slices rather than ahead of
-them. The targets of 10 ps for the pin spread and of the crossbar's and the
-registers' means at the slices' are not met. Budget version 2, derived from
-run 20's flat timing, carries this offset (Crawfish-WGR Partition
-Constraint Set, section 6.11).
+Budget version 2 was derived from run 20's flat timing, when the
+crossbar's and the top registers' means lay about 40 ps after the slices'
+(Crawfish-WGR Partition Constraint Set, section 6.11). In run 29 the top's
+registers lie 24.0 ps ahead of the slices' mean and the crossbar 38.1 ps
+after it, and the budgets still hold: flat timing passes with setup
++8.1 ps and hold +4.9 ps, and every slice port meets its budget in all four
+placements (the tightest, ``engine_in``, by +30.2 ps of setup and +20.3 ps
+of hold).
 
-Routed, the pins lie further apart than the tree stage's estimate. On run
-23's final database and its extraction (``make clock-pins``, SS) the
-crossbar's pin arrives at 139.5 ps and the slices' at 158.3 to 162.5 ps,
-23.0 ps apart, against 17.4 ps at the tree stage. Two causes are
-measured there:
-
-- the crossbar's pin loads its group buffer with 2.0 fF, against 19.7 fF
-  for each slice pin (the partitions' views), so the same three stages
-  bring it early, although its group buffer is the smallest (BUFx2);
-- the centre net's south branch, which also feeds the head of the
-  registers' tree, reaches its group buffer 3.0 ps after the north branch
-  (113.4 against 110.4 ps), and its group buffer sees 61.2 ps of input
-  slew against 54.5 ps.
-
-The slices' pins also arrive after the 150 ps target (158.3 to 162.5 ps
-routed). The root buffer drives the centre buffer over 177 um, whose
-input sees 79.1 ps of slew, and the centre buffer takes 40 ps.
-
-Run 24 tried a third arrangement (commit d569da2, not kept): the
-crossbar's group buffer beside the south pair's group buffer, 12 um
-nearer the crossbar's pin, so that its input takes the south branch and
-its wire of about 34 um to the pin stands in for the slice pins' load. At
-the tree stage the pins came within 5.6 ps (152.0 to 157.6 ps, the
-crossbar on a BUFx4); routed, within 12.4 ps (155.9 to 168.3 ps). The
-south branch reached its group buffers 6.0 ps after the north one on its
-routed wires, with one more load on it, and the crossbar's wire came out
-slower than its estimate. The same change moved the crossbar's mean flop
-arrival from 566.0 to 586.1 ps at the tree stage, 60 ps after the
-slices', and the top's hold at FF to +0.1 ps at sign-off (runs/24).
-
-With the crossbar's present tree the pin spread and the crossbar's mean
-cannot both meet their targets. At hand-off the crossbar's own tree is
-428.5 ps at SS against the slice's 372.3 ps (the views of run 23). The
-crossbar's delay cells match its mean to the slice's at the tree stage
-(456.3 against 455.2 ps in run 23), but between the tree stage's estimate
-and the hand-off view the slice's mean falls by 83 ps (routed wires, the
-gate step's LVT swaps and the repair rounds) and the crossbar's by 28 ps.
-A crossbar pin level with the slices' therefore puts the crossbar's flops
-about 56 ps after theirs. Matching the crossbar's tree to the slice's
-hand-off mean and then bringing its pin level with the slices' would meet
-both; that takes the crossbar and the top built again.
 
 8.3 Clock-domain crossings
 --------------------------

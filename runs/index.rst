@@ -76,6 +76,12 @@ Run     Level                          Stage       WNS       TNS      Hold   Ove
 28      ``wgr_top``, tree, 6d0019d     CTS         -121.2    -328.3   2.1    -         -      D2D output ports
 28      ``wgr_top``, tree, 19f398a     CTS         4.9       0.0      2.1    -         -      trial, engine ports +26.5
 28      ``wgr_top``, tree, 19f398a     GR          -36.0     -         4.1    0         -      trial, engine ports
+29      ``wgr_xbar``, version 2        sign-off    29.4      0.0      5.5    0         0      18,111 cells, 2,957 um2
+29      ``wgr_slice``, version 2       sign-off    7.2       0.0      4.9    0         0      37,134 cells, 5,989 um2
+29      ``wgr_top``, fc22ec6           CTS         4.5       0.0      2.1    -         -      slices 18.0 after registers
+29      ``wgr_top``, fc22ec6           GR          -42.8     -330.3   4.5    0         -      engine ports
+29      ``wgr_top``, fc22ec6           sign-off    16.4      0.0      8.0    0         0      17,478 cells, 2,682 um2
+29      all, flat                      flat        8.1       -        4.9    -         -      every slice port in budget
 ======  =============================  ==========  ========  =======  =====  ========  =====  =========================
 
 Records:
@@ -108,3 +114,4 @@ Records:
 - `26 One make signoff from a fresh clone, crossing order mended <26_crossing_order_run.rst>`_
 - `27 One make signoff with derated partition views <27_derated_views_run.rst>`_
 - `28 The top's tree stage aligned to the slices, stopped in route <28_top_tree_alignment_run.rst>`_
+- `29 The top's clocks aligned again on the routed wires <29_top_clocks_on_routed_wires_run.rst>`_

@@ -15,20 +15,20 @@ wgr_slice,timed_endpoints,30312
 wgr_slice,wire_length_um,383926
 wgr_top,bench_credit_loop_cycles,5
 wgr_top,bench_port_rate_pct,100
-wgr_top,cell_area_um2,2762.09
+wgr_top,cell_area_um2,2681.83
 wgr_top,core_area_um2,134369
 wgr_top,die_area_um2,135979
 wgr_top,excepted_endpoints,436
 wgr_top,exceptions,14
-wgr_top,hold_slack_ns,0.007093
+wgr_top,hold_slack_ns,0.008049
 wgr_top,max_delays_ns,0.943
 wgr_top,multicycles,19
 wgr_top,period_ns,0.943
-wgr_top,power_mw,119.464
-wgr_top,setup_slack_ns,-0.035147
+wgr_top,power_mw,119.457
+wgr_top,setup_slack_ns,0.016387
 wgr_top,synth_cells,6242
 wgr_top,timed_endpoints,18870
-wgr_top,wire_length_um,307591
+wgr_top,wire_length_um,321135
 wgr_xbar,bench_credit_loop_cycles,5
 wgr_xbar,bench_port_rate_pct,100
 wgr_xbar,cell_area_um2,2956.55
