@@ -236,7 +236,9 @@ run 27 now pass.
   cycles), the bump check and the stand-alone SDC of each level pass, and
   each deliberate fault fails.
 - CI: 21 of 21 steps on a fresh clone of fc22ec6 with an empty HOME, in
-  31 min 55 s beside the top's tree stage, global and detailed route.
+  31 min 55 s beside the top's tree stage, global and detailed route, and
+  on a fresh clone of d0c51e3, which holds this record's first version, in
+  25 min 20 s.
 - The check of ``flow/eco_top.tcl`` failed as it must on a copy of
   ``flow/eco.tcl`` without its call of ``est::set_parasitics_src``.
 - ``duplicates --change --base 53ebd77`` reports one pair:

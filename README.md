@@ -89,7 +89,7 @@ The table below gives the state of each part of the hand-off.
 | Full `signoff run`, func and shift | Budget version 2, run 29 (`make signoff` of commit fc22ec6 on run 28's partitions, the top's last steps by hand, [runs/29](runs/29_top_clocks_on_routed_wires_run.rst)): crossbar PASS (setup +29.4 ps, hold +5.5 ps), slice PASS (+7.2 ps, +4.9 ps), top: setup +16.4 ps at SS, hold +8.0 ps at FF, port skew 29.8 / 36.4 / 36.8 ps at SS / TT / FF against 47.15 ps, clock slew 41.7 ps; its run failed only on the two pending rows under which nothing failed, which this commit removes (`--only slack,clocks` with them removed: PASS) every other check passes, DRC, LVS, IR and mutants among them; `--release` not run. Run 27 (one `make signoff` of commit 41de2cb): top FAIL, setup -35.1 ps at SS on eight engine-port paths into the slices, port skew 75.9 ps at SS against 47.15 ps. Run 26 (old views, now known to be optimistic by 14 to 73 ps at partition inputs): every level PASS, top +25.0 / +3.6 ps. Run 25 passed every level and `--release` (top +47.1 / +8.6 ps). Run 23 (release 1.0) passed every level too: crossbar +14.4 / +5.1 ps, slice +7.2 / +4.9 ps, top +37.3 / +2.2 ps. Version 1: crossbar and slice PASS (run 18), top FAIL (run 20) |
 | Flat timing (`make flat-timing`) | Run 29, four slice placements, func and shift, SS and FF: PASS, setup +8.1 ps at SS, hold +4.9 ps at FF; every slice port meets its budget in every placement ([runs/29](runs/29_top_clocks_on_routed_wires_run.rst), section 5). Run 27: FAIL on hold, -17.0 ps at FF from the `d2d_rx_flit` inputs to the D2D adapter's receive registers. Run 26: FAIL, setup -14.6 ps at SS into `u_slice3`, which the top's sign-off against the old views passed by 53.8 ps. Run 25: PASS, setup +8.1 ps, hold +4.9 ps. Run 23: PASS, setup +8.1 ps, hold +2.2 ps. Run 20 against version 1 failed on hold only (-2.8 ps) ([doc/budget_slack.rst](doc/budget_slack.rst)) |
 | Budget version 2 | Derived once from run 20's flat timing (`make budgets-v2`, both input tables in `runs/`), in use since commit 77d71e5 ([doc/constraint_set.rst](doc/constraint_set.rst), section 6.11), and closed at every level and flat in runs 22, 23 and 29, with the top's registers 24.0 ps ahead of the slices' mean in run 29 (specification 8.2); both versions' slack at every slice port by placement in [doc/budget_slack.rst](doc/budget_slack.rst) (`make budget-table`, runs 20 and 23) |
-| CI (`.ci/run`) | 21 of 21 steps pass on a fresh clone of commit fc22ec6 with an empty HOME, in 31 min 55 s on a machine of 15 cores at 2.0 GHz beside run 29's top flow; later commits change `flow/eco_top.tcl`, the documents and `signoff/pending`, and had not been through CI when this was written; 6596346: 21 of 21 in 26 min 54 s; 41de2cb: 21 of 21 in 15 min 21 s beside run 27's partitions; fe4a4d7: 19 of 19 in 16 min 37 s on an idle machine of 15 cores. `.ci/run` installs pytest for the `python3` that PATH gives (pip, else the distribution's package, else the system Python put first on PATH) |
+| CI (`.ci/run`) | 21 of 21 steps pass on a fresh clone of commit d0c51e3 with an empty HOME, in 25 min 20 s on a machine of 15 cores at 2.0 GHz, and on fc22ec6 in 31 min 55 s beside run 29's top flow; 6596346: 21 of 21 in 26 min 54 s; 41de2cb: 21 of 21 in 15 min 21 s beside run 27's partitions; fe4a4d7: 19 of 19 in 16 min 37 s on an idle machine of 15 cores. `.ci/run` installs pytest for the `python3` that PATH gives (pip, else the distribution's package, else the system Python put first on PATH) |
 
 ## Targets and results
 
